@@ -1,0 +1,304 @@
+#!/usr/bin/env python3
+"""Self-tests of the reference model (pytest style, also runnable as a plain script)."""
+
+import os
+import sys
+import traceback
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_cases  # noqa: E402
+import rmf_model as model  # noqa: E402
+
+
+def flat_map(lines, value, cells=model.CELLS_PER_LINE):
+    return [[value] * cells for _ in range(lines)]
+
+
+def single_gain(config_lines=8, word=0x4000_8000):
+    return [(model.ADDR_GAIN + 4 * line, word) for line in range(config_lines)]
+
+
+# Registers
+
+def test_register_reset_values():
+    registers = model.Registers(6)
+    assert registers.read(model.ADDR_ID) == 0x524D4601
+    assert registers.read(model.ADDR_PARAMS) == 6
+    assert registers.read(model.ADDR_RANGE_START) == 0x10
+    assert registers.read(model.ADDR_RANGE_STEP) == 0x10
+    assert registers.read(model.ADDR_DOPPLER_STEP) == 0x08
+    assert registers.read(model.ADDR_SR_LINES) == 512
+    assert registers.read(model.ADDR_CFAR_RANK) == 13
+    assert registers.read(model.ADDR_CFAR_SCALE) == 0x300
+    assert registers.read(model.ADDR_GAIN_SHIFT) == 16
+    assert registers.read(model.ADDR_COEF + 4 * 2) == 0x3C00_0000
+    assert registers.read(model.ADDR_COEF + 4 * 3) == 0x0000_0400
+    assert model.Registers(3).read(model.ADDR_CFAR_RANK) == 9
+    assert model.Registers(8).read(model.ADDR_CFAR_RANK) == 16
+
+
+def test_register_masks_and_status():
+    registers = model.Registers(6)
+    registers.write(model.ADDR_RANGE_STEP, 0xFFFF_FFFF)
+    registers.write(model.ADDR_DOPPLER_START, 0xFFFF_FFFF)
+    registers.write(0x0050, 0x1234)
+    assert registers.read(model.ADDR_RANGE_STEP) == 0x3F
+    assert registers.read(model.ADDR_DOPPLER_START) == 0x7FF
+    assert registers.read(0x0050) == 0
+    registers.status = 0xF
+    registers.write(model.ADDR_STATUS, 0x5)
+    assert registers.read(model.ADDR_STATUS) == 0xA
+
+
+# Positions and arithmetic
+
+def test_positions():
+    config = model.Registers(6).map_config()
+    config.range_start, config.range_step = 0x24, 0x14
+    assert model.range_position(config, 3) == (6, 0)
+    assert model.range_position(config, 1) == (3, 8)
+    config.doppler_start, config.doppler_step = 0x18, 0x08
+    assert model.doppler_position(config, 0) == (1, 8)
+    assert model.doppler_position(config, 252) == (127, 8)
+    assert model.doppler_position(config, 253) == (0, 0)
+    assert model.doppler_position(config, 255) == (1, 0)
+
+
+def test_resampler_hand_values():
+    linear = model.reset_coefficients()
+    samples = [[0, 1000, 2000, 0], [0, 3000, 1000, 0]]
+    assert model.resample(linear, 4, 4, samples) == 1563
+    assert model.resample(linear, 0, 0, samples) == 1000
+    negative = list(linear)
+    negative[4 * 4 + 1] = -16384
+    assert model.resample(negative, 4, 0, samples) == 0
+    assert model.resample(linear, 0, 8, [[0, 65535, 0, 0], [0, 65535, 0, 0]]) == 65535
+    cubic = gen_cases.cubic_coefficients()
+    for phase in range(16):
+        assert sum(cubic[4 * phase:4 * phase + 4]) == 16384
+    assert model.resample(cubic, 8, 0, [[0, 1600, 1600, 0], [0, 0, 0, 0]]) == 1800
+
+
+def test_combiner_hand_values():
+    assert model.combine(1000, 0x4000_8000, 16, 1563) == 891
+    assert model.combine(1000, 0x4000_8000, 16) == 500
+    assert model.combine(3, 0x0000_0001, 1) == 2
+    assert model.combine(65535, 0xFFFF_FFFF, 0, 65535) == 65535
+
+
+# CFAR
+
+def test_cfar_hand_values():
+    fused = flat_map(9, 60000)
+    for line, value in zip((0, 1, 2, 6, 7, 8), (10, 20, 30, 40, 50, 60)):
+        fused[line][10] = value
+    for cell, value in zip((8, 12, 7, 13, 6, 14), (70, 80, 90, 100, 110, 120)):
+        fused[4][cell] = value
+    fused[4][10] = 500
+    assert model.cfar_word(fused, 4, 10, 9, 3, 6, 0x300) == 1 << 31 | 320 << 16 | 500
+    fused[4][10] = 10
+    assert model.cfar_word(fused, 4, 10, 9, 3, 6, 0x300) == (-170 & 0x7FFF) << 16 | 10
+    fused[4][10] = 60000
+    assert model.cfar_word(fused, 4, 10, 9, 3, 1, 0x100) == 1 << 31 | 16383 << 16 | 60000
+    fused[4][10] = 500
+    assert model.cfar_word(fused, 4, 10, 9, 3, 0, 0x100) == 1 << 31 | 490 << 16 | 500
+    assert model.cfar_word(fused, 4, 10, 9, 3, 31, 0x100) == 1 << 31 | 380 << 16 | 500
+
+
+def test_cfar_doppler_wrap():
+    # D = 3: the CUT at cell 0 ranks cells 252 to 254 and 2 to 4, never its guards 255 and 1
+    fused = flat_map(9, 100)
+    for cell in (254, 255, 1, 2):
+        fused[4][cell] = 60000
+    fused[4][0] = 400
+    assert model.cfar_word(fused, 4, 0, 9, 3, 10, 0x100) == 1 << 31 | 300 << 16 | 400
+    assert model.cfar_word(fused, 4, 0, 9, 3, 11, 0x100) == (-16384 & 0x7FFF) << 16 | 400
+
+    fused = flat_map(9, 100)
+    for cell in (253, 254, 0, 1):
+        fused[4][cell] = 60000
+    fused[4][255] = 500
+    assert model.cfar_word(fused, 4, 255, 9, 3, 10, 0x100) == 1 << 31 | 400 << 16 | 500
+    assert model.cfar_word(fused, 4, 255, 9, 3, 12, 0x100) == (-16384 & 0x7FFF) << 16 | 500
+
+
+def test_resampler_doppler_wrap():
+    config = model.Registers(6).map_config()
+    config.doppler_start, config.doppler_step = 0x18, 0x08
+    config.gain[0] = 0x0001_0000
+    config.gain_shift = 0
+    short = [[0] * model.SR_CELLS for _ in range(4)]
+    short[1][127] = 1000
+    short[1][0] = 3000
+    short[1][1] = 5000
+    fused = model.fuse_line(config, 0, [0] * 256, short)
+    assert fused[252] == 2000
+    assert fused[253] == 3000
+    assert fused[255] == 5000
+
+
+EDGE_TABLES = {
+    (5, 0): [4, 3, 2, 2, 3, 4],
+    (5, 1): [3, 4, 3, 3, 4, 4],
+    (5, 2): [0, 0, 0, 4, 4, 4],
+    (5, 3): [0, 0, 1, 1, 0, 1],
+    (5, 4): [0, 1, 2, 2, 1, 0],
+    (6, 2): [0, 5, 0, 4, 5, 5],
+    (7, 3): [0, 0, 1, 5, 6, 6],
+    (8, 3): [7, 0, 1, 5, 6, 7],
+    (8, 4): [0, 1, 2, 6, 7, 0],
+}
+
+
+def test_range_edge_rule_short_maps():
+    for (lines, cut), expected in EDGE_TABLES.items():
+        assert model.range_reference_lines(cut, lines) == expected, (lines, cut)
+    for lines in range(5, 9):
+        for cut in range(lines):
+            chosen = model.range_reference_lines(cut, lines)
+            assert all(0 <= line < lines for line in chosen)
+            assert all(abs(line - cut) >= 2 for line in chosen), (lines, cut, chosen)
+    assert model.range_reference_lines(0, 1) == [0] * 6
+    assert model.range_reference_lines(20, 40) == [16, 17, 18, 22, 23, 24]
+
+
+def test_range_edge_rule_in_cfar():
+    fused = flat_map(5, 200)
+    for line, value in enumerate((11, 0, 200, 0, 14)):
+        fused[line][7] = value
+    # CUT line 2 of a five-line map ranks lines 0, 0, 0, 4, 4, 4 and its Doppler cells
+    assert model.cfar_word(fused, 2, 7, 5, 3, 1, 0x100) == 1 << 31 | 189 << 16 | 200
+    assert model.cfar_word(fused, 2, 7, 5, 3, 4, 0x100) == 1 << 31 | 186 << 16 | 200
+
+
+# Stream behaviour
+
+def small_run(maps, sr_maps, config=(), pauses=(), reset=None, first_gap=4):
+    noise = gen_cases.Noise(7)
+    lr = gen_cases.LongRangeStream()
+    sr = gen_cases.ShortRangeStream()
+    gen_cases.preamble(lr, noise)
+    lr.idle(first_gap)
+    for number, lines, gap in maps:
+        lr.send_map(number, noise.long_range_map(lines), pause_after=pauses)
+        lr.idle(gap)
+    time = 0
+    short = {}
+    for number, lines in sr_maps:
+        short[number] = noise.short_range_map(lines)
+        time = sr.send_map(number, short[number], time)
+    if reset is not None:
+        lr.hold_reset(*reset)
+    config = list(config) + single_gain(16)
+    instance = model.Model(config, lr.words, sr.words())
+    words, status = instance.run()
+    return instance, words, status, short
+
+
+def test_latency_and_markers():
+    instance, words, status, _ = small_run([(1, 5, 0), (2, 6, 300)], [(1, 8), (2, 8)],
+                                           [(model.ADDR_SR_LINES, 8)])
+    assert status == 0
+    assert len(words) == 11 * 256
+    assert {edge - sample for edge, _, _, _, sample in words} == {1046}
+    assert sum(last for _, _, last, _, _ in words) == 11
+    users = [index for index, word in enumerate(words) if word[1]]
+    assert users == [5 * 256 - 1, 11 * 256 - 1]
+    assert instance.maps[1].first_edge == instance.maps[0].last_edge + 1
+    assert all(line.use_short for line in instance.maps[0].lines)
+    assert [line.use_short for line in instance.maps[1].lines] == [True] * 5 + [False]
+
+
+def test_pause_delays_words_in_flight():
+    instance, words, status, _ = small_run([(1, 8, 0)], [(1, 11)], [(model.ADDR_SR_LINES, 11)],
+                                           pauses=[(5, 99)])
+    assert status == model.STATUS_PAUSE
+    assert len(words) == 8 * 256
+    latencies = [edge - sample for edge, _, _, _, sample in words]
+    assert latencies.count(1047) == 1045
+    assert latencies.count(1046) == 8 * 256 - 1045
+    pause = instance.maps[0].lines[5].edges[99] + 1
+    assert all(latency == 1047 for (_, _, _, _, sample), latency in zip(words, latencies)
+               if pause - 1045 <= sample < pause)
+
+
+def test_core_reset_drops_and_restores_reset_values():
+    config = [(model.ADDR_SR_LINES, 8), (model.ADDR_CFAR_SCALE, 0x100)]
+    reset_start = 1284 + 5 * 256 + 2 * 256 + 40
+    instance, words, status, _ = small_run([(1, 5, 0), (2, 6, 40), (3, 5, 0)],
+                                           [(1, 8), (2, 8), (3, 8)], config,
+                                           reset=(reset_start, 6))
+    assert [lr_map.number for lr_map in instance.maps] == [1, 2, 3]
+    assert instance.maps[1].complete is False
+    assert instance.maps[2].config.cfar_scale == 0x300
+    assert instance.maps[2].config.sr_lines == 512
+    assert all(edge < reset_start or sample > reset_start for edge, _, _, _, sample in words)
+    assert sum(1 for word in words if word[4] > reset_start) == 5 * 256
+    assert sum(1 for word in words if word[4] < reset_start) == reset_start - 1046 - 1284
+    assert status == model.STATUS_LATE
+
+
+def test_pairing_by_map_number():
+    # short-range map 1 arrives first, then 2; the first long-range map is 2
+    instance, words, status, short = small_run([(2, 5, 0)], [(1, 8), (2, 8)],
+                                               [(model.ADDR_SR_LINES, 8)], first_gap=1200)
+    line = instance.maps[0].lines[2]
+    assert line.use_short and line.partner["number"] == 2
+    tap_line, _ = model.range_position(instance.maps[0].config, 2)
+    assert line.partner["data"][tap_line] == short[2][tap_line]
+    assert status == 0
+
+
+def test_missing_partner_is_late():
+    instance, words, status, _ = small_run([(3, 6, 0)], [(1, 8)], [(model.ADDR_SR_LINES, 8)])
+    lines = instance.maps[0].lines
+    assert [line.late for line in lines] == [True] * 5 + [False]
+    assert not any(line.use_short for line in lines)
+    assert status == model.STATUS_LATE
+
+
+def test_map_number_wrap():
+    # 10 is 8 after 2, so it counts as before and is dropped; 3 is next and waits for nothing
+    instance, words, status, _ = small_run([(2, 5, 0)], [(2, 8), (10, 8), (3, 8)],
+                                           [(model.ADDR_SR_LINES, 8)], first_gap=1200)
+    assert all(line.use_short for line in instance.maps[0].lines)
+    assert [sr_map["number"] for sr_map in instance.fill_maps] == [2, 10, 3]
+    assert instance.fill_maps[1]["data"] == {}
+
+
+def test_borderline_fill_is_refused():
+    noise = gen_cases.Noise(9)
+    lr = gen_cases.LongRangeStream()
+    sr = gen_cases.ShortRangeStream()
+    gen_cases.preamble(lr, noise)
+    lr.idle(4)
+    lr.send_map(1, noise.long_range_map(5))
+    sr.send_map(1, noise.short_range_map(8), 1284 - 256)
+    config = [(model.ADDR_SR_LINES, 8)] + single_gain(8)
+    try:
+        model.run_case(config, lr.words, sr.words())
+    except model.CaseError:
+        return
+    assert False, "a tap line done at the line's first cell was accepted"
+
+
+TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+
+
+def main():
+    passed = failed = 0
+    for test in TESTS:
+        try:
+            test()
+            passed += 1
+        except Exception:
+            failed += 1
+            print(f"FAIL {test.__name__}")
+            traceback.print_exc()
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
