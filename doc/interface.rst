@@ -80,8 +80,8 @@ Protocol errors set a status bit and are otherwise tolerated:
 
 * ``lr_tvalid`` low between the first and last cell of a map is a pause
   (status PAUSE). No cell is lost or invented, because the pipeline advances
-  only on valid cells. Every cell after the pause leaves later by the length
-  of the pause, until the map has been flushed.
+  only on valid cells. The words still inside the pipeline leave later by the
+  length of the pause (see latency).
 * ``lr_tlast`` high on a cell that is not the 256th of its line, or low on
   the 256th, and ``lr_tuser`` high on a cell that is not the 256th, set
   LR_FORMAT. The block keeps its own count, and ``lr_tuser`` on another cell
@@ -137,7 +137,8 @@ cell sampled at edge 0 is sampled downstream at edge 1,046.
 
 A pause inside a map stops the pipeline, so every word still inside it when
 the pause begins leaves one cycle later for each paused cycle. Those are the
-1,045 words before the pause's first cycle, and the cells after the pause.
+words of the 1,045 cells taken before the pause. Cells taken after the pause
+leave at the constant latency.
 A core reset at start-up counts like any other, so the first map after it is
 dropped.
 

@@ -1,0 +1,231 @@
+Design review of the range-Doppler map fuser
+============================================
+
+Before design work the plan was read independently of its writing, with only
+the requirements and the plan to hand, and concrete cases were worked through
+it step by step: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own
+hazards. Only faults shown by a failing case are listed. The plan was fixed as
+each row says, without easing a requirement, and *Plan of the range-Doppler
+map fuser* describes the result. Rows R18 to R22 come from a second reading of
+the same kind, and R23 refines the fix of R4 as the specification settled it.
+
+The last column names the run that covers each row. Bench runs are named by
+their ``+test`` argument. Their results are kept in the run records, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A map ending on an even line and a map starting during its flush both
+       need port 0 of one line-delay macro, where the flush reads line E while
+       the new map writes line E + 1 or preloads its first window. At gaps of
+       255, 511 and 767 cycles a write meets a read of the same word.
+     - serious
+     - The CUT window streams through port 1 of the CUT's own macro, whose
+       other half is a guard line, so port 0 carries only writes and preloads.
+       A new map takes the number of the flush line in progress. A write that
+       meets a read of the same word waits a cycle. An assertion in
+       ``rmf_line_delay`` guards the port schedule. (The first-window preload
+       moved to port 0 in R20.)
+     - ``+test=flush_gaps``
+   * - R2
+     - One late short-range line at RANGE_STEP 1.0 is still a tap of the next
+       three lines, so it keeps the fill out of the slot it is late for, and
+       every later line of the map is late.
+     - serious
+     - A late line reads no taps and protects no slot, so port 0 is wholly
+       the fill's during it and the tile recovers within a line.
+     - ``+test=late``
+   * - R3
+     - The last lines of every normal map tap short-range lines past the
+       short-range map's end, which looks like late data, so ``reg_irq`` rises
+       on every map.
+     - serious
+     - SR_LINES gives the short-range map's line count. Taps at or past it
+       lie outside the map and are never late.
+     - ``+test=late``
+   * - R4
+     - In a five-line map, CUT line 2 has references at lines -1 and 5, which
+       are each other's mirrors and both outside the map. The word then
+       depends on the previous map, or is unknown after reset.
+     - serious
+     - Where the mirror is outside too, a line inside the map stands in
+       (refined in R23).
+     - ``+test=maps_short``
+   * - R5
+     - A core reset while ``reg_ack`` is high clears the read word under it.
+       ``reg_ack`` then falls with ``reg_req`` still high and the core repeats
+       the access, so one access is acknowledged twice.
+     - serious
+     - ``reg_ack`` and a copy of the read word live in ``clk_reg``. The word
+       is captured when the synchronized acknowledge rises, the request toward
+       the core drops then, and ``reg_ack`` falls only with ``reg_req``.
+     - ``+test=resets``, ``+test=registers``
+   * - R6
+     - 7 of the 8 ``addr1`` pins of a 256x32 (7 of 9 on the 512x32) lie on the
+       port 0 face, so 63 read-address nets would run about 470 um unbuffered
+       down the channels.
+     - serious
+     - The port 1 address registers sit in the edge strip beside the pins and
+       load a cycle early from the predictable address sequence.
+     - floorplan check
+   * - R7
+     - The SRAM address and mask pins allow 0.04 ns of slew in the
+       typical-only model. A ``buf_16`` gives about 49 ps into 10 fF at ss, so
+       all 182 pins fail and repair stops (RSZ-0090).
+     - serious
+     - The pins are listed under ``[[timing.macro_pin]]`` with that reason.
+       The constraints set a limit that the layout meets, the flow reads a
+       run-time copy of the macro Liberty without the 0.04 ns limit, and each
+       pin has a strong driver at the halo's edge.
+     - signoff electrical check
+   * - R8
+     - If the placed cells come to 0.50 mm2, the minimum 2:1 outline is used
+       at 40.6%, and wider channels only lower it.
+     - serious
+     - The outline stays at the minimum and the band-face halos deepen until
+       the area left holds the cells at 46% (29 um more at 0.50 mm2).
+     - floorplan check at RTL freeze
+   * - R9
+     - The edge strips and the macros' supply rings have no strap. The channels
+       carry none, so the met3 stubs would end in an empty channel and the
+       grid and supply checks fail.
+     - serious
+     - A met4 strap pair of at least 3.2 um runs in every channel and edge
+       halo, with stubs into both ring sides (about 11 mV of the 36 mV
+       budget, an estimate).
+     - signoff grid and ir checks
+   * - R10
+     - The two channels beside D1 would carry about 180 nets (104 south pins,
+       D1's port 0, far-face addresses, straps) in about 206 usable tracks.
+     - serious
+     - The south pins are spread over all six channel mouths, the port 0
+       addresses are made in the strip, and the plan keeps a table of nets
+       and tracks for every channel.
+     - floorplan check (pin sides), global-route overflow in the run records
+   * - R11
+     - The reset synchronizers are scan flops, so shifting a zero through one
+       clears its whole domain in mid-shift.
+     - serious
+     - In ``scan_mode`` each domain's reset comes from its port through a mux
+       in ``rmf_reset_sync``.
+     - scan shift simulation
+   * - R12
+     - Eight balanced chains cannot include a ``clk_reg`` chain of about 40
+       flops when the core chains hold about 1,000 each.
+     - moderate
+     - Seven balanced ``clk_core`` chains and one short ``clk_reg`` chain.
+     - floorplan check (chains), scan shift simulation
+   * - R13
+     - The SRAM model drives its outputs unknown after every edge without a
+       read, so a repeated straddle pair that relies on the macro holding its
+       output reads X. A repeat test on j alone reuses a stale word across a
+       line boundary (DOPPLER_START 1.5, DOPPLER_STEP 0.5).
+     - moderate
+     - The port 0 capture register loads only on a straddle read, and the
+       repeat test compares slot and word.
+     - ``+test=straddle``
+   * - R14
+     - A gap inside a map, processed as a zero cell without an output word,
+       needs 1,024 bits of storage to suppress that word 1,046 cycles later.
+     - moderate
+     - A pause is a protocol error that sets PAUSE. The pipeline advances
+       only on valid cells, so no cell is lost or invented and later cells
+       leave later by the pause's length.
+     - ``+test=pause``
+   * - R15
+     - Configuration written during back-to-back maps mixes old and new values
+       for several lines.
+     - moderate
+     - The per-map registers are sampled at each map's first cell.
+       Coefficients and gains are taken once a line and written between maps.
+     - ``+test=config_change``
+   * - R16
+     - After a core reset in mid-map, the next long-range cell is taken as
+       cell (0, 0) of a map.
+     - moderate
+     - After a core reset, long-range cells are dropped through the next
+       ``lr_tuser`` and short-range beats until the next ``sr_tuser``.
+     - ``+test=core_reset``
+   * - R17
+     - At DOPPLER_REFS = 8 the CUT needs cells up to d + 9, but the window was
+       fixed at 15 cells streamed at d + 8.
+     - moderate
+     - The window is 2D + 3 cells, streamed at d + D + 2 and preloaded over
+       2D + 3 cycles.
+     - not covered yet. The signoff bench builds D = 6 only, and a run at
+       D = 3 and D = 8 is still to be named.
+   * - R18
+     - After a core reset both streams start with map 1. Long-range map 1 is
+       dropped through its ``lr_tuser`` while short-range map 1 is taken, so
+       long-range map 2 and every later one is fused with the previous
+       short-range map, and no status bit shows it. A reset in traffic can
+       slip the other way.
+     - serious
+     - Both streams carry a map number (``lr_tid``, ``sr_tid``) and the
+       specification's pairing rules apply. Equal numbers are fused, older
+       short-range maps are dropped, later ones wait, and a missing partner
+       is late data.
+     - ``+test=pairing``, ``+test=core_reset``
+   * - R19
+     - A 512-line long-range map paired with a 256-line short-range map at
+       RANGE_STEP 1.0 has no tap inside for its last 256 lines, and in those
+       65,536 cycles the fill takes all 16,384 beats of the next short-range
+       map. Only its lines 240 to 255 remain when the next long-range map
+       needs lines 0 to 3, which the DMA does not resend. An idle gap between
+       maps does the same.
+     - serious
+     - The fill writes a line only when no long-range line of the current or
+       next map can still need the line it replaces.
+     - ``+test=late``, ``+test=pairing``
+   * - R20
+     - With D = 6, a five-line map on lines 0 to 4 and the next map one cycle
+       behind it, the new map's first line 5 shares D2 with line 4. Its
+       first-window preload on port 1 of D2 meets the flush's stream of line
+       4 on the same port (word 249 against word 250 at flush position 242).
+       This happens at every gap of 0 to 2D + 2 cycles after a map ending on
+       an even line.
+     - serious
+     - A map's first window is preloaded through port 0 of its line's macro,
+       which is free because that line's writes go to another macro.
+     - ``+test=flush_gaps`` (every gap from 0 to 2D + 3, both line parities,
+       port assertion on)
+   * - R21
+     - A core reset between the core's read and the ``clk_reg`` capture clears
+       the read word, so ``reg_ack`` rises over zero or mixed bits. In the
+       other direction, a register reset drops the host's address and data
+       while the core still sees the request for about two cycles, so it can
+       write a wrong value to a wrong register.
+     - serious
+     - Address, write enable and write data are held in ``clk_reg`` registers
+       without reset, loaded before the request rises. The read word is held
+       in ``clk_core`` registers without reset, loaded only by an access. An
+       abandoned access is performed as requested or not at all.
+     - ``+test=resets``
+   * - R22
+     - With RANGE_START 0 the first line of a map taps lines -1 to 2, and at
+       p = 254 with 256 short-range lines the taps are 253 to 256. The plan
+       does not say whether a line with some taps outside keeps its
+       short-range term, and reading slot -1 would take the previous map's
+       last line.
+     - moderate
+     - A line uses the short-range term only when all four taps lie inside
+       the short-range map, and a line with taps outside is not late.
+     - ``+test=late``
+   * - R23
+     - The fix of R4 took the map line nearest to the reference. In a
+       five-line map, CUT line 1 has reference line -3, whose mirror 5 is
+       outside too, and the nearest map line is line 0. That is a guard line,
+       which would let target energy into the ranked set, and it shares its
+       word with the CUT stream, so it is not read.
+     - serious
+     - The nearest range reference line inside the map stands in (line 3
+       here), and where no range reference is inside, the CUT.
+     - ``+test=maps_short``

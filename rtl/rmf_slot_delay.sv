@@ -1,0 +1,30 @@
+// Slot fields delayed by a fixed number of pipeline advances
+
+module rmf_slot_delay #(
+  parameter int WIDTH = 1,
+  parameter int STAGES = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] slot_in,
+  output logic [WIDTH-1:0] slot_out
+);
+
+  logic [WIDTH-1:0] stage [STAGES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < STAGES; i++) begin
+        stage[i] <= '0;
+      end
+    end else begin
+      stage[0] <= slot_in;
+      for (int i = 1; i < STAGES; i++) begin
+        stage[i] <= stage[i-1];
+      end
+    end
+  end
+
+  assign slot_out = stage[STAGES-1];
+
+endmodule
