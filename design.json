@@ -21,29 +21,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "clk_reg", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk_core",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rmf_tb",
-    "files": ["tb/rmf_tb.sv"],
+    "files": [
+      "tb/rmf_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=replay +cases=maps_short",
-      "+test=registers",
-      "+test=resets"
+      "+test=workload +reg_phase_ns=7.3",
+      "+test=registers +reg_phase_ns=31.7",
+      "+test=resets +reg_period_ns=50.3 +reg_phase_ns=3.1",
+      "+test=replay +cases=maps_short +reg_phase_ns=11.9",
+      "+test=replay +cases=flush_gaps +reg_phase_ns=44.2",
+      "+test=replay +cases=flush_window_low,flush_window_high +reg_phase_ns=23.6",
+      "+test=replay +cases=straddle,straddle_step1 +reg_phase_ns=17.1",
+      "+test=replay +cases=late,late_step2 +reg_phase_ns=38.5",
+      "+test=replay +cases=pairing +reg_phase_ns=5.4",
+      "+test=replay +cases=pause +reg_phase_ns=29.8",
+      "+test=replay +cases=core_reset +reg_phase_ns=46.6",
+      "+test=replay +cases=config_change +reg_phase_ns=13.3"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rmf_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rmf_func.sdc", "constraints/rmf_shift.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rmf_func.sdc",
+      "constraints/rmf_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

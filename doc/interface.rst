@@ -91,6 +91,7 @@ Protocol errors set a status bit and are otherwise tolerated:
 
 After a core reset, long-range cells are dropped up to and including the
 next cell with ``lr_tuser`` high. The next valid cell is the first of a map.
+Dropped cells are not checked for format errors.
 
 Short-range stream
 ------------------
@@ -121,7 +122,13 @@ Bits        Field
 ==========  ==============================================================
 
 ``out_tlast`` is high on the word of Doppler cell 255 and ``out_tuser`` on the
-word of the last cell of a map, both from the block's own count.
+word of the last cell of a map, both from the block's own count. While
+``out_tvalid`` is low, ``out_tdata``, ``out_tlast`` and ``out_tuser`` carry no
+meaning.
+
+A map shorter than five lines is a format error. Its words are delivered at
+the constant latency, but their values are not specified, and when another
+map starts within its flush some of its words may be lost.
 
 Latency
 -------
@@ -138,7 +145,9 @@ cell sampled at edge 0 is sampled downstream at edge 1,046.
 A pause inside a map stops the pipeline, so every word still inside it when
 the pause begins leaves one cycle later for each paused cycle. Those are the
 words of the 1,045 cells taken before the pause. Cells taken after the pause
-leave at the constant latency.
+leave at the constant latency. A pause in a map that started during the
+previous map's flush delays only the new map's words, and the flush keeps
+its own rate.
 A core reset at start-up counts like any other, so the first map after it is
 dropped.
 
@@ -170,7 +179,8 @@ Short-range term
 
 A line uses the short-range term when all four range taps lie inside the
 short-range map (``t >= 1`` and ``t + 2 < SR_LINES``) and the line is not
-late. Otherwise the line is fused without it (``s = 0`` and no short-range
+late. A long-range map whose short-range partner has not arrived (after a
+core reset, for example) has all such lines late. Otherwise the line is fused without it (``s = 0`` and no short-range
 product below). A line whose taps lie outside is not late.
 
 With ``s(i, c)`` the short-range power of line ``i``, cell ``c``, and the
@@ -227,7 +237,8 @@ Each long-range map is fused with the short-range map of the same number
 maps into a ring of 16 lines in the order they arrive, and the ring continues
 across maps, so the next map's first lines can be filled while the current
 long-range map finishes. Short-range lines at or past SR_LINES of their map
-are accepted and dropped.
+are accepted and dropped once their long-range partner has started, since
+SR_LINES is sampled then. Before that the ring rule holds them back.
 
 With ``N`` the number of the long-range map in progress (or, between maps,
 the number after the last one):
@@ -337,6 +348,12 @@ Reset           Minimum length    Effect
                 cycles (200 ns)   low until it ends. The core side sees the request drop and
                                   returns to idle, and all else runs on.
 ==============  ================  ==========================================================
+
+A minimum length is a duration, from the falling to the rising edge of the
+port. ``sr_tready`` and ``out_tvalid`` stay low until the second rising edge
+of ``clk_core`` after ``rst_core_n`` rises, and ``reg_ack`` until the second
+rising edge of ``clk_reg`` after ``rst_reg_n`` rises. A request that is high
+when the register side leaves reset is taken as a new request.
 
 The minimum lengths cover the synchronizers and let the other side of the
 register handshake settle before the reset ends: a register reset lets the

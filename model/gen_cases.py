@@ -5,6 +5,7 @@ import filecmp
 import math
 import os
 import random
+import re
 import shutil
 import sys
 import tempfile
@@ -16,6 +17,15 @@ import rmf_model as model  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 CASE_LIMIT_BYTES = 1_500_000
+
+
+def block_doppler_refs():
+    """The DOPPLER_REFS default of the top module, which the cases are made for."""
+    with open(os.path.join(ROOT, "rtl", "rmf.sv")) as handle:
+        found = re.search(r"parameter\s+int\s+DOPPLER_REFS\s*=\s*(\d+)", handle.read())
+    if found is None:
+        raise SystemExit("gen_cases: no DOPPLER_REFS default in rtl/rmf.sv")
+    return int(found.group(1))
 
 
 # Stimulus
@@ -419,7 +429,7 @@ CASE_BUILDERS = {
 
 def build(name):
     config, lr, sr = CASE_BUILDERS[name]()
-    words, status = model.run_case(config, lr.words, sr.words())
+    words, status = model.run_case(config, lr.words, sr.words(), block_doppler_refs())
     last_edge = max([word[0] for word in words], default=lr.cycle)
     lr_words = lr.words + [0] * max(0, last_edge + 1 - lr.cycle)
     return config, lr_words, sr.words(), words, status

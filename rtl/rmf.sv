@@ -1,7 +1,7 @@
 // Range-Doppler map fuser top level
 
 module rmf #(
-  parameter int DOPPLER_REFS = 6
+  parameter int DOPPLER_REFS = 3
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -70,6 +70,7 @@ module rmf #(
   logic [31:0] core_wdata;
   logic        core_ack;
   logic [31:0] core_rdata;
+  logic        late_status;
 
   logic [15:0]   range_start;
   logic [5:0]    range_step;
@@ -102,6 +103,7 @@ module rmf #(
     .reg_addr   (reg_addr),
     .reg_wdata  (reg_wdata),
     .reg_rdata  (reg_rdata),
+    .reg_irq    (reg_irq),
     .clk_core   (clk_core),
     .rst_core_n (core_rst_n),
     .core_req   (core_req),
@@ -109,7 +111,8 @@ module rmf #(
     .core_addr  (core_addr),
     .core_wdata (core_wdata),
     .core_ack   (core_ack),
-    .core_rdata (core_rdata)
+    .core_rdata (core_rdata),
+    .core_irq   (late_status)
   );
 
   rmf_regs #(
@@ -143,7 +146,7 @@ module rmf #(
     .host_wdata      (host_wdata),
     .host_done       (host_done),
     .host_rdata      (host_rdata),
-    .irq             (reg_irq)
+    .irq             (late_status)
   );
 
   // Long-range input

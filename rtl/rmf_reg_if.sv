@@ -13,6 +13,7 @@ module rmf_reg_if (
   input  logic [15:0] reg_addr,
   input  logic [31:0] reg_wdata,
   output logic [31:0] reg_rdata,
+  output logic        reg_irq,
 
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -21,7 +22,8 @@ module rmf_reg_if (
   output logic [15:0] core_addr,
   output logic [31:0] core_wdata,
   input  logic        core_ack,
-  input  logic [31:0] core_rdata
+  input  logic [31:0] core_rdata,
+  input  logic        core_irq
 );
 
   // clk_reg side
@@ -37,6 +39,14 @@ module rmf_reg_if (
   );
 
   assign start = reg_req & ~request & ~reg_ack & ~ack_synced;
+
+  // interrupt into clk_reg
+  rmf_sync irq_sync (
+    .clk   (clk_reg),
+    .rst_n (rst_reg_n),
+    .d     (core_irq),
+    .q     (reg_irq)
+  );
 
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin

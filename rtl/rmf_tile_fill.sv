@@ -273,18 +273,37 @@ module rmf_tile_fill (
     end
   end
 
-  // record allocation: same number, else a free record
-  logic allocate_index;
+  // Record allocation: same number, else a record no map in progress needs.
+  // A record of the map just ended is cleared a cycle after the reference
+  // moves on, and a waiting map opens in that very cycle, so an older record
+  // counts as free here. Otherwise the next map's record would be taken.
+  logic [1:0] first_record_class;
+  logic       first_record_needed;
+  logic       allocate_index;
 
   always_comb begin
+    first_record_class = classify(record_number[0], reference_number);
+    first_record_needed = record_valid[0] & (!reference_valid | (first_record_class == CLASS_THIS) | (first_record_class == CLASS_NEXT));
+
     if (record_valid[0] & (record_number[0] == head_id)) begin
       allocate_index = 1'b0;
     end else if (record_valid[1] & (record_number[1] == head_id)) begin
       allocate_index = 1'b1;
-    end else if (!record_valid[0]) begin
+    end else if (!first_record_needed) begin
       allocate_index = 1'b0;
     end else begin
       allocate_index = 1'b1;
+    end
+  end
+
+  // a new map never takes the record of the current or next map
+  logic [1:0] taken_class;
+
+  assign taken_class = classify(record_number[allocate_index], reference_number);
+
+  always @(posedge clk) begin
+    if (allocate_record & reference_valid & record_valid[allocate_index] & (record_number[allocate_index] != head_id)) begin
+      assert ((taken_class == CLASS_OLDER) | (taken_class == CLASS_LATER));
     end
   end
 

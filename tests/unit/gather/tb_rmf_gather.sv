@@ -702,6 +702,23 @@ module tb_rmf_gather;
     join
     phase_end("Q map in the flush with pauses", 0);
 
+    // R: short-range maps of 8 lines back to back at full rate, so the map
+    // two ahead waits and opens as each long-range map ends
+    phase_start();
+    fork
+      for (int map = 8; map < 13; map++) begin
+        send_short_map(map, 8, -1, 0, -1);
+      end
+      begin
+        repeat (600) @(posedge clk);
+        #1;
+        for (int map = 8; map < 13; map++) begin
+          run_long_map(map, 5, 16, 16, 24, 8, 8, -1);
+        end
+      end
+    join
+    phase_end("R maps two ahead", 0);
+
     $display("RESULT errors %0d, cells %0d, samples %0d, late lines %0d, late events %0d, outside lines %0d, format events %0d",
              errors, checked_cells, checked_samples, late_lines, late_events, outside_lines, format_events);
     if (errors == 0) begin
