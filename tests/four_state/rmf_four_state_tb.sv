@@ -38,10 +38,15 @@ module rmf_four_state_tb;
 
   integer errors = 0;
   integer cycle;
+  integer words = 0;
 
   rmf dut (.*);
 
   always #6.25 clk_core = ~clk_core;
+
+  always @(posedge clk_core)
+    if (out_tvalid === 1'b1)
+      words = words + 1;
 
   initial begin
     #7.3;
@@ -50,7 +55,8 @@ module rmf_four_state_tb;
 
   // control outputs sampled every core cycle after reset
   task automatic check_controls(input string when);
-    if ($isunknown({sr_tready, out_tvalid, out_tlast, out_tuser, reg_ack, reg_irq})) begin
+    // A reduction XOR is unknown when any bit is (Icarus 13's $isunknown misreads concatenations)
+    if ((^{sr_tready, out_tvalid, out_tlast, out_tuser, reg_ack, reg_irq}) === 1'bx) begin
       $display("FOUR-STATE FAIL %s at %0t: sr_tready=%b out_tvalid=%b out_tlast=%b out_tuser=%b reg_ack=%b reg_irq=%b",
                when, $time, sr_tready, out_tvalid, out_tlast, out_tuser, reg_ack, reg_irq);
       errors = errors + 1;
@@ -80,20 +86,21 @@ module rmf_four_state_tb;
       $display("FOUR-STATE FAIL no acknowledge");
       errors = errors + 1;
     end
-    if ($isunknown(reg_rdata)) begin
+    if ((^reg_rdata) === 1'bx) begin
       $display("FOUR-STATE FAIL read data unknown: %h", reg_rdata);
       errors = errors + 1;
     end
     @(negedge clk_reg);
     reg_req = 1'b0;
 
-    // a short map of valid cells with unknown-free data
-    for (cycle = 0; cycle < 5 * 256; cycle = cycle + 1) begin
+    // two maps of five lines: the first is dropped after reset, the second is fused
+    for (cycle = 0; cycle < 2 * 5 * 256; cycle = cycle + 1) begin
       @(negedge clk_core);
       lr_tvalid = 1'b1;
       lr_tdata = cycle[15:0];
+      lr_tid = (cycle < 5 * 256) ? 4'd0 : 4'd1;
       lr_tlast = (cycle % 256) == 255;
-      lr_tuser = cycle == 5 * 256 - 1;
+      lr_tuser = (cycle % (5 * 256)) == 5 * 256 - 1;
       check_controls("traffic");
     end
     @(negedge clk_core);
@@ -103,6 +110,10 @@ module rmf_four_state_tb;
     for (cycle = 0; cycle < 3000; cycle = cycle + 1) begin
       @(negedge clk_core);
       check_controls("flush");
+    end
+    if (words != 5 * 256) begin
+      $display("FOUR-STATE FAIL %0d output words, expected %0d", words, 5 * 256);
+      errors = errors + 1;
     end
 
     if (errors == 0)
