@@ -91,7 +91,9 @@ Protocol errors set a status bit and are otherwise tolerated:
 
 After a core reset, long-range cells are dropped up to and including the
 next cell with ``lr_tuser`` high. The next valid cell is the first of a map.
-Dropped cells are not checked for format errors.
+Dropped cells are not checked for format errors. Cells sampled at the first
+two rising edges after ``rst_core_n`` rises are ignored, a marker among them
+included, because the logic is still in reset there.
 
 Short-range stream
 ------------------
@@ -106,6 +108,8 @@ starts the new map on a fresh line.
 A beat is transferred on a rising edge where ``sr_tvalid`` and ``sr_tready``
 are both high. ``sr_tready`` is low during a core reset. After a core reset,
 beats are accepted and dropped until the next beat with ``sr_tuser`` high.
+Those beats are not checked for format errors. Beats of an older map that is
+dropped under the map pairing rules are counted and checked as usual.
 
 Output word
 -----------
@@ -352,7 +356,9 @@ Reset           Minimum length    Effect
 A minimum length is a duration, from the falling to the rising edge of the
 port. ``sr_tready`` and ``out_tvalid`` stay low until the second rising edge
 of ``clk_core`` after ``rst_core_n`` rises, and ``reg_ack`` until the second
-rising edge of ``clk_reg`` after ``rst_reg_n`` rises. A request that is high
+rising edge of ``clk_reg`` after ``rst_reg_n`` rises. ``reg_irq`` passes
+through a synchronizer of its own behind the reset synchronizer, so it stays
+low until the fourth rising edge of ``clk_reg`` after ``rst_reg_n`` rises. A request that is high
 when the register side leaves reset is taken as a new request.
 
 The minimum lengths cover the synchronizers and let the other side of the
