@@ -218,8 +218,13 @@ def short_map_chain(seed, plan, sr_lines=8):
 
 def case_flush_gaps():
     gaps = (1, 14, 255, 600, 1020)
-    plan = [(5, gap) for gap in gaps] + [(6, gap) for gap in gaps] + [(5, 0)]
-    return short_map_chain(303, plan)
+    plan = [(5, gap) for gap in gaps] + [(6, gap) for gap in gaps]
+
+    # At DOPPLER_REFS 3 these gaps make the new map's first writes wait for the flush's reads of the
+    # same words. Each follows two 5-line maps in a row and a 6-line map, so both line parities end it.
+    for gap in (253, 509, 765):
+        plan += [(5, gap), (5, gap), (6, gap)]
+    return short_map_chain(303, plan + [(5, 0)])
 
 
 def window_plan(gaps):
@@ -348,6 +353,20 @@ def case_pairing():
     # idle gap while short-range map 4 streams in: its first lines must survive
     lr.idle(3000)
     lr.send_map(4, noise.long_range_map(6))
+    lr.idle(1100)
+
+    # Core reset, then short-range map 6 comes first. Long-range map 5 has no partner, so its lines
+    # are late, and map 6 is fused with the short-range map taken before map 5 started.
+    reset = lr.cycle
+    lr.idle(6)
+    lr.hold_reset(reset, 16)
+    lr.idle(50)
+    sr.send_map(6, noise.short_range_map(10), max(reset + 40, sr.beats[-1][0] + 1))
+    lr.send_map(4, noise.long_range_map(5, targets=0))
+    lr.idle(20)
+    lr.send_map(5, noise.long_range_map(5))
+    lr.idle(14)
+    lr.send_map(6, noise.long_range_map(6))
     return config, lr, sr
 
 
