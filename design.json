@@ -79,8 +79,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/rmf_func.sdc",
-      "constraints/rmf_shift.sdc"
+      "constraints/rmf_func.sdc"
     ]
   },
   "goal": {

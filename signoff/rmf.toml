@@ -37,3 +37,32 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan chains are stitched by location after global placement; the RTL leaves scan_in unread and scan_out low."
+
+# Crossings between clk_reg and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_if.request", "u_regs.core_ack", "u_regs.status[0]"]
+reason = "Request and acknowledge levels of the four-phase register handshake, and the LATE status bit for reg_irq, each through a two-flop rmf_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.core_we", "u_reg_if.core_addr", "u_reg_if.core_wdata"]
+reason = "Access fields held in clk_reg from the request's rise until the acknowledge is back; the core uses them only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "Read word held in clk_core while the acknowledge is high; clk_reg copies it only when the synchronized acknowledge rises"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "Each port reset is asserted asynchronously and released through rmf_reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "In scan_mode the reset synchronizers are bypassed, so each domain takes its reset straight from the port and shifting never resets it"

@@ -1,0 +1,177 @@
+# rmf build
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SHELL := /bin/bash
+
+.PHONY: all
+all: place
+
+# ------------------------------------------------------------------------------
+# Flow: synthesis, floorplan and placement in ORFS, with the project's hooks
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR := $(PROJECT_DIR)/build/flow
+VARIANT ?= base
+THREADS := 8
+RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+
+KIT_DIR := $(FLOW_DIR)/kit
+RESULTS := $(FLOW_DIR)/results/sky130hd/rmf/$(VARIANT)
+LOGS := $(FLOW_DIR)/logs/sky130hd/rmf/$(VARIANT)
+REPORTS := $(FLOW_DIR)/reports/sky130hd/rmf/$(VARIANT)
+SUMS := $(FLOW_DIR)/sums/$(VARIANT)
+
+# One flow step at a time in a build folder, since the steps share its results
+ORFS := mkdir -p $(FLOW_DIR) && flock $(FLOW_DIR)/$(VARIANT).lock $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) KIT_DIR=$(KIT_DIR) \
+  WORK_HOME=$(FLOW_DIR) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS) \
+  VERILOG_FILES="$(abspath $(RTL_FILES))"
+
+# A stage reruns when the checksum of its inputs changes. The sum file is rewritten only
+# then, so make sees a new date exactly when some input's content is new.
+SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
+SRAM_VIEWS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIBS := $(foreach view,$(SRAM_VIEWS),$(KIT_DIR)/$(view)_TT_1p8V_25C.lib)
+HASH := \#
+SECTIONS := Kit and design|Synthesis|Floorplan|Placement|Clock tree
+config_section = awk '/^$(HASH) ($(SECTIONS))$$/{on = ($$0 == "$(HASH) Kit and design" || $$0 == "$(HASH) $(1)")} on' \
+  $(PROJECT_DIR)/flow/config.mk
+
+define checksum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; $(call config_section,$(3)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Run-time SRAM views without the 0.04 ns pin slew limit
+$(KIT_DIR)/%_TT_1p8V_25C.lib: $(SRAM_LIB_DIR)/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# Synthesis
+SYNTH_INPUTS := $(RTL_FILES) $(PROJECT_DIR)/constraints/rmf_func.sdc $(SRAM_LIBS)
+
+$(SUMS)/synth.sum: $(SRAM_LIBS) FORCE
+	$(call checksum,$(SYNTH_INPUTS),$(RTL_FILES),Synthesis)
+
+$(RESULTS)/1_synth.odb: $(SUMS)/synth.sum
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@grep -A3 "Chip area for module" $(FLOW_DIR)/reports/sky130hd/rmf/$(VARIANT)/synth_stat.txt | head -4 || true
+
+.PHONY: synth
+synth: $(RESULTS)/1_synth.odb
+
+# Floorplan: outline, pins, scan flops, macro rows, rows and taps, grid
+FLOORPLAN_INPUTS := $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc \
+  $(addprefix $(PROJECT_DIR)/flow/,setup.tcl pins.tcl scan_replace.tcl floorplan.tcl tapcell.tcl pdn.tcl pdn_stubs.tcl)
+
+$(SUMS)/floorplan.sum: $(RESULTS)/1_synth.odb FORCE
+	$(call checksum,$(FLOORPLAN_INPUTS),,Floorplan)
+
+$(RESULTS)/2_floorplan.odb: $(SUMS)/floorplan.sum
+	$(ORFS) do-floorplan
+
+.PHONY: floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# Placement: global, then repair, detailed placement and setup repair
+GLOBAL_PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc \
+  $(addprefix $(PROJECT_DIR)/flow/,setup.tcl place.tcl eco_site.tcl eco_members.tcl global_place_done.tcl \
+  scan_stitch.tcl scan_enable.tcl place_report.tcl)
+
+$(SUMS)/global_place.sum: $(RESULTS)/2_floorplan.odb FORCE
+	$(call checksum,$(GLOBAL_PLACE_INPUTS),,Placement)
+
+$(RESULTS)/3_3_place_gp.odb: $(SUMS)/global_place.sum
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+.PHONY: global_place
+global_place: $(RESULTS)/3_3_place_gp.odb
+
+$(SUMS)/detail_place.sum: $(RESULTS)/3_3_place_gp.odb FORCE
+	$(call checksum,$(RESULTS)/3_3_place_gp.odb $(addprefix $(PROJECT_DIR)/flow/,detail_place.tcl eco_members.tcl \
+	  place_report.tcl),,Placement)
+
+$(RESULTS)/3_6_place_repair_timing.odb: $(SUMS)/detail_place.sum
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+
+.PHONY: place
+place: $(RESULTS)/3_6_place_repair_timing.odb
+
+# Layout picture of the placed design, drawn off screen
+PICTURE := $(FLOW_DIR)/rmf_$(VARIANT)_placed.png
+
+$(PICTURE): $(RESULTS)/3_6_place_repair_timing.odb $(PROJECT_DIR)/flow/picture.tcl
+	ODB=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(PROJECT_DIR)/flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	  || { tail -5 $(LOGS)/picture.log; exit 1; }
+
+.PHONY: picture
+picture: $(PICTURE)
+
+# ------------------------------------------------------------------------------
+# CI: the flow through placement, with its own checks
+
+# Constraints, macros and supplies on the globally placed database, in both modes
+.PHONY: ci-flow
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	@for mode in func shift; do \
+	  ODB=$< MODE=$$mode PROJECT_DIR=$(PROJECT_DIR) KIT_DIR=$(KIT_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/ci_flow_$$mode.log \
+	    $(PROJECT_DIR)/flow/ci_checks.tcl > /dev/null \
+	    && grep -q "^ci-flow $$mode: all checks passed" $(LOGS)/ci_flow_$$mode.log \
+	    || { grep "^FAIL" $(LOGS)/ci_flow_$$mode.log; echo "ci-flow: $$mode failed, see $(LOGS)/ci_flow_$$mode.log"; exit 1; }; \
+	  echo "ci-flow: $$mode passed"; \
+	done
+	$(MAKE) --no-print-directory check-floorplan
+
+# Floorplan and scan targets on the placed database
+.PHONY: check-floorplan
+check-floorplan: $(RESULTS)/3_6_place_repair_timing.odb
+	@ODB=$< CHAINS=$(REPORTS)/scan_chains.rpt ECO_SITE=$(REPORTS)/eco_site.rpt PROJECT_DIR=$(PROJECT_DIR) \
+	  openroad -no_init -exit $(PROJECT_DIR)/flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|check_floorplan)" $(LOGS)/check_floorplan.log; \
+	  grep -q "^check_floorplan: all items passed" $(LOGS)/check_floorplan.log && [ $$status -eq 0 ]
+
+# Early sign-off: constraints and taps on the placed database
+.PHONY: early
+early: $(RESULTS)/3_6_place_repair_timing.odb
+	cd $(PROJECT_DIR) && signoff run signoff/rmf.toml -j $(THREADS) --early $< --out build/signoff-early
+
+# ------------------------------------------------------------------------------
+# Verification: reference model and cases, testbench under sign-off, four-state netlist check
+
+SIGNOFF_CONFIG := signoff/rmf.toml
+
+# Model self-tests, and the committed cases against a fresh generation
+.PHONY: model
+model:
+	cd $(PROJECT_DIR) && python3 model/test_rmf_model.py
+	cd $(PROJECT_DIR) && python3 model/gen_cases.py --check
+
+# Lock, design description, every bench run, and the mutants
+.PHONY: bench
+bench:
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-bench
+
+# Line and branch coverage of the bench
+.PHONY: coverage
+coverage:
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only design,coverage --out build/signoff-coverage
+
+# No control output unknown after reset, on the synthesized netlist in Icarus
+.PHONY: four-state
+four-state: $(RESULTS)/1_synth.odb
+	cd $(PROJECT_DIR) && tests/four_state/run.sh $(RESULTS)/1_2_yosys.v
+
+# Unit benches of the RTL units
+.PHONY: unit
+unit:
+	cd $(PROJECT_DIR) && for bench in tests/unit/*/run.sh; do $$bench || exit 1; done
+
+# The test command of CI
+.PHONY: ci
+ci: model bench ci-flow early four-state

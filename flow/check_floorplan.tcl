@@ -1,0 +1,438 @@
+# Placed design against the floorplan and scan targets
+# Usage: openroad -exit check_floorplan.tcl, with ODB, CHAINS (the stitching report),
+# ECO_SITE (the ECO site's box) and PROJECT_DIR in the environment.
+
+source $::env(PROJECT_DIR)/flow/setup.tcl
+
+set failures 0
+proc result {item passed message} {
+  global failures
+  if {$passed} {
+    puts "PASS $item: $message"
+  } else {
+    puts "FAIL $item: $message"
+    incr failures
+  }
+}
+
+foreach name {ODB CHAINS ECO_SITE} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    puts "FAIL inputs: $name is not given or not readable"
+    puts "check_floorplan: failed"
+    exit 1
+  }
+}
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# Macros by row
+set small sky130_sram_1kbyte_1rw1r_32x256_8
+set large sky130_sram_2kbyte_1rw1r_32x512_8
+set banks [find_macros $small *u_gather*bank*]
+set delays [find_macros $small *u_line_delay*delay*]
+set tables [find_macros $large *u_combiner*gain_table*]
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_count
+  }
+}
+set found [expr {[llength $banks] == 4 && [llength $delays] == 4 && [llength $tables] == 1 && $macro_count == 9}]
+result macros $found "[llength $banks] tile banks, [llength $delays] line-delay macros, [llength $tables] gain table, $macro_count macros in all"
+if {!$found} {
+  puts "check_floorplan: failed"
+  exit 1
+}
+set north_row [list [lindex $banks 0] [lindex $banks 1] [lindex $tables 0] [lindex $delays 0]]
+set south_row [list [lindex $banks 2] [lindex $banks 3] [lindex $delays 1] [lindex $delays 2] [lindex $delays 3]]
+
+# Orientation: north row MX, south row R0, so every port 1 faces the band
+set wrong {}
+foreach inst $north_row {
+  if {[$inst getOrient] ne "MX"} {
+    lappend wrong "[$inst getName] [$inst getOrient]"
+  }
+}
+foreach inst $south_row {
+  if {[$inst getOrient] ne "R0"} {
+    lappend wrong "[$inst getName] [$inst getOrient]"
+  }
+}
+result orientation [expr {[llength $wrong] == 0}] \
+  [expr {[llength $wrong] ? [join $wrong ", "] : "north row MX, south row R0"}]
+
+# Positions: each row against its strip, within one pin-grid step, west edge halo and
+# 40 um channels between neighbours
+set misplaced {}
+set strip_limit_south [expr {[um [$core yMin]] + $strip + $halo}]
+set strip_limit_north [expr {[um [$core yMax]] - $strip - $halo}]
+foreach inst $south_row {
+  set bottom [um [[$inst getBBox] yMin]]
+  if {$bottom < $strip_limit_south - 0.01 || $bottom > $strip_limit_south + $pin_grid} {
+    lappend misplaced "[$inst getName] bottom at [format_um $bottom]"
+  }
+}
+foreach inst $north_row {
+  set top [um [[$inst getBBox] yMax]]
+  if {$top > $strip_limit_north + 0.01 || $top < $strip_limit_north - $pin_grid} {
+    lappend misplaced "[$inst getName] top at [format_um $top]"
+  }
+}
+foreach row [list $north_row $south_row] {
+  set edge [expr {[um [$core xMin]] + $edge_halo - $channel}]
+  foreach inst $row {
+    set left [um [[$inst getBBox] xMin]]
+    if {abs($left - $edge - $channel) > 0.01} {
+      lappend misplaced "[$inst getName] [format_um [expr {$left - $edge}]] um from its west neighbour"
+    }
+    set edge [um [[$inst getBBox] xMax]]
+  }
+}
+set east_gap [expr {[um [$core xMax]] - [um [[[lindex $south_row end] getBBox] xMax]]}]
+if {abs($east_gap - $edge_halo) > 0.01} {
+  lappend misplaced "south row ends [format_um $east_gap] um from the core's east edge"
+}
+result positions [expr {[llength $misplaced] == 0}] [expr {[llength $misplaced] ? [join $misplaced ", "] : \
+  "rows against the strips, channels [format_um $channel] um, edge halos [format_um $edge_halo] um"}]
+
+# Keep-outs: no standard cell inside a macro's halo
+set macro_boxes {}
+set keep_out [expr {round($halo * $dbu)}]
+set band_keep_out [expr {round($band_halo * $dbu)}]
+foreach inst $north_row {
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $band_keep_out}] \
+    [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
+}
+foreach inst $south_row {
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
+    [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $band_keep_out}]]
+}
+set intruders {}
+set cell_area 0.0
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {![$inst isPlaced]} {
+    incr unplaced
+    continue
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set box [$inst getBBox]
+  foreach keep_out $macro_boxes {
+    lassign $keep_out x1 y1 x2 y2
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      lappend intruders [$inst getName]
+      break
+    }
+  }
+}
+result keep-outs [expr {[llength $intruders] == 0 && $unplaced == 0}] \
+  "[llength $intruders] cells inside a halo ($halo um, [format_um $band_halo] um on band faces)[expr {[llength $intruders] ? " (first: [lindex $intruders 0])" : ""}],\
+  $unplaced unplaced"
+
+# Utilization of the area left by macros and halos, cells and taps together
+# Target 46%. The tolerance is 2 points: repair and the clock tree still add cells after
+# placement, and the band-face halos, which set the free area, move in whole rows of
+# 2.72 um, about 0.5 points a row on both faces.
+set free_area [expr {[um [$core dx]] * [um [$core dy]]}]
+foreach keep_out $macro_boxes {
+  lassign $keep_out x1 y1 x2 y2
+  set x1 [expr {max($x1, [$core xMin])}]
+  set y1 [expr {max($y1, [$core yMin])}]
+  set x2 [expr {min($x2, [$core xMax])}]
+  set y2 [expr {min($y2, [$core yMax])}]
+  set free_area [expr {$free_area - [um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]]}]
+}
+set utilization [expr {100.0 * $cell_area / $free_area}]
+set target 46.0
+set tolerance 2.0
+result utilization [expr {abs($utilization - $target) <= $tolerance}] \
+  "[format %.1f $utilization]% of [format %.0f $free_area] um2 left by macros and halos\
+  ([format %.0f $cell_area] um2 of cells and taps), target $target +- $tolerance"
+
+# ECO site: every member in or beside the box that the flow set out, and the box near
+# 35% dense, so that the clipping guard fits beside them
+source $::env(PROJECT_DIR)/flow/eco_members.tcl
+set site_file [open $::env(ECO_SITE)]
+lassign [lrange [gets $site_file] 1 4] site_left site_bottom site_right site_top
+close $site_file
+set x1 [expr {round($site_left * $dbu)}]
+set y1 [expr {round($site_bottom * $dbu)}]
+set x2 [expr {round($site_right * $dbu)}]
+set y2 [expr {round($site_top * $dbu)}]
+set site_cells 0.0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set dx [expr {min($x2, [$box xMax]) - max($x1, [$box xMin])}]
+  set dy [expr {min($y2, [$box yMax]) - max($y1, [$box yMin])}]
+  if {$dx > 0 && $dy > 0} {
+    set site_cells [expr {$site_cells + [um $dx] * [um $dy]}]
+  }
+}
+set site_density [expr {100.0 * $site_cells / (($site_right - $site_left) * ($site_top - $site_bottom))}]
+set reach [expr {round($halo * $dbu)}]
+set strays 0
+foreach inst $eco_members {
+  set box [$inst getBBox]
+  if {[$box xMin] < $x1 - $reach || [$box xMax] > $x2 + $reach || [$box yMin] < $y1 - $reach || [$box yMax] > $y2 + $reach} {
+    incr strays
+  }
+}
+set east_end [um [[[lindex $banks end] getBBox] xMax]]
+result eco-site [expr {$strays == 0 && abs($site_right - $east_end) < 0.01 && abs($site_density - 35.0) <= 5.0}] \
+  "box x $site_left to $site_right, y $site_bottom to $site_top (tile banks end at [format_um $east_end]),\
+  [format %.1f $site_density]% dense, target 35 +- 5; $sample_registers sample registers and $select_gates select gates,\
+  $strays more than $halo um outside"
+
+# Pin sides
+set edges [dict create west {lr_* sr_* clk_core rst_core_n} east {out_*} south {reg_* scan_* clk_reg rst_reg_n}]
+set misplaced {}
+set unassigned {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set expected ""
+  dict for {edge patterns} $edges {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set expected $edge
+      }
+    }
+  }
+  if {$expected eq ""} {
+    lappend unassigned $name
+    continue
+  }
+  set box [$bterm getBBox]
+  set side ""
+  if {[$box xMin] <= [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set side east
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set side south
+  } elseif {[$box yMax] >= [$die yMax]} {
+    set side north
+  }
+  if {$side ne $expected} {
+    lappend misplaced "$name on '$side', expected $expected"
+  }
+}
+result pin-sides [expr {[llength $misplaced] == 0 && [llength $unassigned] == 0}] \
+  "[llength [$block getBTerms]] ports, [llength $misplaced] on a wrong edge[expr {[llength $misplaced] ? " ([lindex $misplaced 0])" : ""}],\
+  [llength $unassigned] not in the plan[expr {[llength $unassigned] ? " ([lindex $unassigned 0])" : ""}]"
+
+# Routing layers: the flow's top layer is met4 and no shape lies on met5 or via4
+set config [open $::env(PROJECT_DIR)/flow/config.mk]
+set top_layer ""
+foreach line [split [read $config] "\n"] {
+  regexp {^export MAX_ROUTING_LAYER *= *(\S+)} $line -> top_layer
+}
+close $config
+set high_shapes 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layer [[$via getTopLayer] getName]
+      } else {
+        set layer [[$box getTechLayer] getName]
+      }
+      if {$layer eq "met5"} {
+        incr high_shapes
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met5"} {
+        incr high_shapes
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "met5"} {
+        incr high_shapes
+      }
+    }
+  }
+}
+result layers [expr {$top_layer eq "met4" && $high_shapes == 0}] \
+  "MAX_ROUTING_LAYER '$top_layer', $high_shapes shapes on met5 or vias up to it"
+
+# Scan chains, traced in the database from scan_in to scan_out
+proc scan_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$pin eq "SCD"} {
+      lappend loads [$iterm getInst]
+    } elseif {$pin eq "A" && [string match *buf* $master]} {
+      set output [[$iterm getInst] findITerm X]
+      if {[$output getNet] ne "NULL"} {
+        lappend loads {*}[scan_loads [$output getNet]]
+      }
+    }
+  }
+  return $loads
+}
+
+proc reaches_port {net port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "A" && [string match *buf* [[[$iterm getInst] getMaster] getName]]} {
+      set output [[[$iterm getInst] findITerm X] getNet]
+      if {$output ne "NULL" && [reaches_port $output $port]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *dlclkp* $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[string match *buf* $master] || [string match *inv* $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set traced {}
+set problems {}
+set chained [dict create]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set members {}
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  while {$net ne "NULL" && ![reaches_port $net "scan_out\[$chain\]"]} {
+    set next [scan_loads $net]
+    if {[llength $next] != 1 || [dict exists $chained [lindex $next 0]]} {
+      lappend problems "chain $chain breaks after [llength $members] flops"
+      break
+    }
+    set inst [lindex $next 0]
+    dict set chained $inst $chain
+    lappend members $inst
+    set net [[$inst findITerm Q] getNet]
+  }
+  if {$net eq "NULL"} {
+    lappend problems "chain $chain has no path from scan_in"
+  }
+  lappend traced $members
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr scan_flops
+    if {![dict exists $chained $inst]} {
+      lappend problems "[$inst getName] is on no chain"
+    }
+  }
+}
+
+# Domains and chain ends
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set members [lindex $traced $chain]
+  lappend lengths [llength $members]
+  set domain [expr {$chain < 7 ? "clk_core" : "clk_reg"}]
+  foreach inst $members {
+    set root [clock_root [$inst findITerm CLK]]
+    if {$root ne $domain} {
+      lappend problems "[$inst getName] on chain $chain is clocked from '$root'"
+    }
+  }
+  if {[llength $members] && [string match *.first_stage* [[lindex $members end] getName]]} {
+    lappend problems "chain $chain ends on synchronizer stage [[lindex $members end] getName]"
+  }
+}
+
+# Balance: the clk_core chains may differ by two flops, since a synchronizer pair is
+# never split and shift time follows the longest chain
+set core_lengths [lrange $lengths 0 6]
+set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+if {$spread > 2} {
+  lappend problems "clk_core chains differ by $spread flops"
+}
+
+# The stitching report lists the same chains
+set report [open $::env(CHAINS)]
+set listed {}
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^chain (\d+) } $line -> chain]} {
+    lappend listed {}
+  } elseif {[string trim $line] ne "" && [llength $listed]} {
+    lset listed end [concat [lindex $listed end] [list [string trim $line]]]
+  }
+}
+close $report
+set names {}
+foreach members $traced {
+  set chain_names {}
+  foreach inst $members {
+    lappend chain_names [$inst getName]
+  }
+  lappend names $chain_names
+}
+if {$names ne $listed} {
+  lappend problems "the stitching report differs from the chains in the database"
+}
+
+result scan-chains [expr {[llength $problems] == 0}] \
+  "lengths [join $lengths /] (clk_core spread $spread), $scan_flops scan flops[expr {[llength $problems] ? ", [llength $problems] problems, first: [lindex $problems 0]" : ""}]"
+
+if {$failures} {
+  puts "check_floorplan: $failures items failed"
+  exit 1
+}
+puts "check_floorplan: all items passed"

@@ -1,0 +1,70 @@
+# ORFS settings for rmf, by stage. The project Makefile sets PROJECT_DIR, VERILOG_FILES and KIT_DIR.
+
+# Kit and design
+export DESIGN_NAME = rmf
+export DESIGN_NICKNAME = rmf
+export PLATFORM = sky130hd
+
+SRAM_SMALL = sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LARGE = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_SMALL).lef $(SRAM_DIR)/lef/$(SRAM_LARGE).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_SMALL).gds $(SRAM_DIR)/gds/$(SRAM_LARGE).gds
+
+# The SRAMs have only a typical Liberty. The run-time copies lack its 0.04 ns pin slew
+# limit, which stops repair at the slow corner, and serve every corner.
+SRAM_LIBS = $(KIT_DIR)/$(SRAM_SMALL)_TT_1p8V_25C.lib $(KIT_DIR)/$(SRAM_LARGE)_TT_1p8V_25C.lib
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/rmf_func.sdc
+export SKIP_REPORT_METRICS = 1
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SLANG_ARGS = --top rmf
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_MEMORY_MAX_BITS = 4096
+
+# Floorplan
+# The outline is derived in setup.tcl from the macro sizes
+OUTLINE_TCL = source $(PROJECT_DIR)/flow/setup.tcl; puts
+export DIE_AREA := $(shell echo '$(OUTLINE_TCL) $$die_area' | tclsh)
+export CORE_AREA := $(shell echo '$(OUTLINE_TCL) $$core_area' | tclsh)
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export MACRO_PLACE_HALO = 20 20
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn_stubs.tcl
+export MAX_ROUTING_LAYER = met4
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_done.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_report.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/place_report.tcl
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
+
+# Clock tree
+# Port budgets follow the built tree, so the flow's own repair after the tree is
+# replaced by clock.tcl, which reads the constraints again first.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock.tcl
+export RMF_SDC = $(PROJECT_DIR)/constraints/rmf_func.sdc

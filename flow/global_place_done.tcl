@@ -1,0 +1,10 @@
+# After global placement
+
+# Scan chains and the scan enable tree
+source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
+source $::env(PROJECT_DIR)/flow/scan_enable.tcl
+
+# Buffers from timing-driven placement and the scan enable tree join the supply nets
+global_connect
+
+source $::env(PROJECT_DIR)/flow/place_report.tcl
