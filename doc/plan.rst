@@ -432,18 +432,22 @@ in its own domain, so the logic leaves reset on the second rising edge after
 the port rises. Control registers take the synchronized reset. Datapath
 registers and the crossing's holding registers have none.
 
-==============  =====================  ================================================
-Reset           Minimum length         Clears
-==============  =====================  ================================================
-``rst_core_n``  4 ``clk_core`` cycles  Pipeline control, fill, flush, status,
-                                       configuration and the core side of the
-                                       register port. Memories keep their contents.
-``rst_reg_n``   4 ``clk_reg`` cycles   The ``clk_reg`` side of the register port.
-==============  =====================  ================================================
+==============  ======================  ================================================
+Reset           Minimum length          Clears
+==============  ======================  ================================================
+``rst_core_n``  16 ``clk_core`` cycles  Pipeline control, fill, flush, status,
+                                        configuration and the core side of the
+                                        register port. Memories keep their contents.
+``rst_reg_n``   4 ``clk_reg`` cycles    The ``clk_reg`` side of the register port.
+==============  ======================  ================================================
 
 The minimum lengths are the specification's. A register reset of 4
 ``clk_reg`` cycles (200 ns) is 16 ``clk_core`` cycles, so the core sees the
-request drop (three cycles) and returns to idle before the reset ends. During
+request drop (three cycles) and returns to idle before the reset ends. A core
+reset of 200 ns lets an acknowledge that was already in the ``clk_reg``
+synchronizer be taken or dropped there before the core can answer again, and
+the core side also holds a new request off for 15 cycles after its reset, so
+a repeated read never changes the word while ``clk_reg`` copies it. During
 a core reset ``sr_tready`` and ``out_tvalid`` stay low and a pending register
 access waits. After it, long-range cells are dropped up to and including the
 next ``lr_tuser``, and short-range beats until the next ``sr_tuser``, so the
@@ -552,6 +556,15 @@ the pocket (0.156, 0.935 and 0.138 mm2). At about 12.5 um2 a cell once mapped,
 the planned 36,000 cells take about 0.45 mm2, and a quarter more for scan, the
 clock tree, repair and taps gives about 0.56 mm2, so the first outline is the
 smallest one that the rows allow, at about 46%.
+
+The first synthesis (run 01 in runs/) counted 62,130 cells at ``DOPPLER_REFS``
+6 and 57,435 at 3, with about 0.40 and 0.37 mm2 of standard cells. The count
+is far above the planned 36,000 because the mapping that gives fast adders at
+ss averages 6.5 um2 a cell, not 12.5, while the area is close to the plan's.
+``DOPPLER_REFS`` is set to 3, the accepted value whose count comes nearest
+36,000. Placed with taps, scan and repair, the cells and taps take 0.49 mm2
+(run 03), so the band-face halos are 52 um deep and the band about 300 um,
+which uses 45.6% of the area left by macros and halos.
 
 The outline joins the limits at RTL freeze, recomputed from the placed cell
 area. If that area is larger, the outline grows at 2:1. If it is smaller, the

@@ -1,0 +1,56 @@
+Runs
+====
+
+One row for each flow run that decided something. Slack is in ns: setup at
+ss_100C_1v60 and hold at ff_n40C_1v95, both with 5% OCV and the
+specification's uncertainties, on placement parasitics where no route exists.
+The SRAMs have only a typical timing view, so every figure that crosses a
+macro pin is an estimate. Cells count the standard cells without taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 10 9 9 9 7 12 14
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - 01
+     - ``DOPPLER_REFS`` 6, first flow
+     - detailed placement and repair
+     - -8.899 (``reg_irq``), clk_core +2.025
+     - -8.899
+     - +0.104
+     - not routed
+     - not run
+     - 62,130 synthesized, 66,852 placed
+     - 0.40 mm2 synthesized, 41.2% used
+   * - 02
+     - ``DOPPLER_REFS`` 3, synthesis only
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not run
+     - 57,435 synthesized
+     - 0.37 mm2 synthesized
+   * - 03
+     - commit 64d1a47
+     - detailed placement and repair
+     - -0.028
+     - -0.053
+     - +0.102
+     - not routed
+     - not run
+     - 57,092 synthesized, 63,189 placed
+     - 0.49 mm2 with taps, 45.6% used
+
+Records: ``01_first_placement.rst``, ``02_global_place_time.rst`` and
+``03_placed.rst``.
