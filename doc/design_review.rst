@@ -10,8 +10,10 @@ each row says, without easing a requirement, and *Plan of the range-Doppler
 map fuser* describes the result. Rows R18 to R22 come from a second reading of
 the same kind, and R23 refines the fix of R4 as the specification settled it.
 
-The last column names the run that covers each row. Bench runs are named by
-their ``+test`` argument. Their results are kept in the run records, not here.
+The last column names the run that covers each row. Directed bench runs are
+named by their ``+test`` argument, and replays of the reference model's cases
+(``+test=replay``) by the case. Their results are kept in the run records and
+the README, not here.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +36,7 @@ their ``+test`` argument. Their results are kept in the run records, not here.
        meets a read of the same word waits a cycle. An assertion in
        ``rmf_line_delay`` guards the port schedule. (The first-window preload
        moved to port 0 in R20.)
-     - ``+test=flush_gaps``
+     - replay ``flush_gaps``
    * - R2
      - One late short-range line at RANGE_STEP 1.0 is still a tap of the next
        three lines, so it keeps the fill out of the slot it is late for, and
@@ -42,7 +44,7 @@ their ``+test`` argument. Their results are kept in the run records, not here.
      - serious
      - A late line reads no taps and protects no slot, so port 0 is wholly
        the fill's during it and the tile recovers within a line.
-     - ``+test=late``
+     - replay ``late``
    * - R3
      - The last lines of every normal map tap short-range lines past the
        short-range map's end, which looks like late data, so ``reg_irq`` rises
@@ -50,7 +52,7 @@ their ``+test`` argument. Their results are kept in the run records, not here.
      - serious
      - SR_LINES gives the short-range map's line count. Taps at or past it
        lie outside the map and are never late.
-     - ``+test=late``
+     - replay ``late``
    * - R4
      - In a five-line map, CUT line 2 has references at lines -1 and 5, which
        are each other's mirrors and both outside the map. The word then
@@ -58,7 +60,7 @@ their ``+test`` argument. Their results are kept in the run records, not here.
      - serious
      - Where the mirror is outside too, a line inside the map stands in
        (refined in R23).
-     - ``+test=maps_short``
+     - replay ``maps_short``
    * - R5
      - A core reset while ``reg_ack`` is high clears the read word under it.
        ``reg_ack`` then falls with ``reg_req`` still high and the core repeats
@@ -131,7 +133,7 @@ their ``+test`` argument. Their results are kept in the run records, not here.
      - moderate
      - The port 0 capture register loads only on a straddle read, and the
        repeat test compares slot and word.
-     - ``+test=straddle``
+     - replay ``straddle``
    * - R14
      - A gap inside a map, processed as a zero cell without an output word,
        needs 1,024 bits of storage to suppress that word 1,046 cycles later.
@@ -139,29 +141,29 @@ their ``+test`` argument. Their results are kept in the run records, not here.
      - A pause is a protocol error that sets PAUSE. The pipeline advances
        only on valid cells, so no cell is lost or invented and later cells
        leave later by the pause's length.
-     - ``+test=pause``
+     - replay ``pause``
    * - R15
      - Configuration written during back-to-back maps mixes old and new values
        for several lines.
      - moderate
      - The per-map registers are sampled at each map's first cell.
        Coefficients and gains are taken once a line and written between maps.
-     - ``+test=config_change``
+     - replay ``config_change``
    * - R16
      - After a core reset in mid-map, the next long-range cell is taken as
        cell (0, 0) of a map.
      - moderate
      - After a core reset, long-range cells are dropped through the next
        ``lr_tuser`` and short-range beats until the next ``sr_tuser``.
-     - ``+test=core_reset``
+     - replay ``core_reset``
    * - R17
      - At DOPPLER_REFS = 8 the CUT needs cells up to d + 9, but the window was
        fixed at 15 cells streamed at d + 8.
      - moderate
      - The window is 2D + 3 cells, streamed at d + D + 2 and preloaded over
        2D + 3 cycles.
-     - not covered yet. The signoff bench builds D = 6 only, and a run at
-       D = 3 and D = 8 is still to be named.
+     - back-end unit bench (``tests/unit/back/run.sh`` at D = 3, 6 and 8);
+       the signoff bench runs at the block's D = 3
    * - R18
      - After a core reset both streams start with map 1. Long-range map 1 is
        dropped through its ``lr_tuser`` while short-range map 1 is taken, so
@@ -173,7 +175,7 @@ their ``+test`` argument. Their results are kept in the run records, not here.
        specification's pairing rules apply. Equal numbers are fused, older
        short-range maps are dropped, later ones wait, and a missing partner
        is late data.
-     - ``+test=pairing``, ``+test=core_reset``
+     - replay ``pairing``, replay ``core_reset``
    * - R19
      - A 512-line long-range map paired with a 256-line short-range map at
        RANGE_STEP 1.0 has no tap inside for its last 256 lines, and in those
@@ -184,7 +186,7 @@ their ``+test`` argument. Their results are kept in the run records, not here.
      - serious
      - The fill writes a line only when no long-range line of the current or
        next map can still need the line it replaces.
-     - ``+test=late``, ``+test=pairing``
+     - replay ``late``, replay ``pairing``
    * - R20
      - With D = 6, a five-line map on lines 0 to 4 and the next map one cycle
        behind it, the new map's first line 5 shares D2 with line 4. Its
@@ -195,7 +197,7 @@ their ``+test`` argument. Their results are kept in the run records, not here.
      - serious
      - A map's first window is preloaded through port 0 of its line's macro,
        which is free because that line's writes go to another macro.
-     - ``+test=flush_gaps`` (every gap from 0 to 2D + 3, both line parities,
+     - replay ``flush_gaps`` (every gap from 0 to 2D + 3, both line parities,
        port assertion on)
    * - R21
      - A core reset between the core's read and the ``clk_reg`` capture clears
@@ -208,7 +210,7 @@ their ``+test`` argument. Their results are kept in the run records, not here.
        without reset, loaded before the request rises. The read word is held
        in ``clk_core`` registers without reset, loaded only by an access. An
        abandoned access is performed as requested or not at all.
-     - ``+test=resets``
+     - ``+test=resets``, and the register unit bench (``tests/unit/front``) for the 15-cycle hold-off after a core reset
    * - R22
      - With RANGE_START 0 the first line of a map taps lines -1 to 2, and at
        p = 254 with 256 short-range lines the taps are 253 to 256. The plan
@@ -218,7 +220,7 @@ their ``+test`` argument. Their results are kept in the run records, not here.
      - moderate
      - A line uses the short-range term only when all four taps lie inside
        the short-range map, and a line with taps outside is not late.
-     - ``+test=late``
+     - replay ``late``
    * - R23
      - The fix of R4 took the map line nearest to the reference. In a
        five-line map, CUT line 1 has reference line -3, whose mirror 5 is
@@ -228,4 +230,4 @@ their ``+test`` argument. Their results are kept in the run records, not here.
      - serious
      - The nearest range reference line inside the map stands in (line 3
        here), and where no range reference is inside, the CUT.
-     - ``+test=maps_short``
+     - replay ``maps_short``
