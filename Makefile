@@ -33,7 +33,7 @@ SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 SRAM_VIEWS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIBS := $(foreach view,$(SRAM_VIEWS),$(KIT_DIR)/$(view)_TT_1p8V_25C.lib)
 HASH := \#
-SECTIONS := Kit and design|Synthesis|Floorplan|Placement|Clock tree
+SECTIONS := Kit and design|Synthesis|Floorplan|Placement|Clock tree|Routing
 config_section = awk '/^$(HASH) ($(SECTIONS))$$/{on = ($$0 == "$(HASH) Kit and design" || $$0 == "$(HASH) $(1)")} on' \
   $(PROJECT_DIR)/flow/config.mk
 
@@ -51,10 +51,19 @@ $(KIT_DIR)/%_TT_1p8V_25C.lib: $(SRAM_LIB_DIR)/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
-# Synthesis
-SYNTH_INPUTS := $(RTL_FILES) $(PROJECT_DIR)/constraints/rmf_func.sdc $(SRAM_LIBS)
+# Run-time SRAM abstracts with a gate area on every input pin. The kit's LEF has no antenna
+# values, so the router's antenna repair would leave the nets into the macros unguarded.
+SRAM_LEF_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
+SRAM_LEFS := $(foreach view,$(SRAM_VIEWS),$(KIT_DIR)/$(view).lef)
 
-$(SUMS)/synth.sum: $(SRAM_LIBS) FORCE
+$(KIT_DIR)/%.lef: $(SRAM_LEF_DIR)/%.lef
+	@mkdir -p $(@D)
+	awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+# Synthesis
+SYNTH_INPUTS := $(RTL_FILES) $(addprefix $(PROJECT_DIR)/constraints/,rmf_func.sdc rmf_flow.sdc) $(SRAM_LIBS) $(SRAM_LEFS)
+
+$(SUMS)/synth.sum: $(SRAM_LIBS) $(SRAM_LEFS) FORCE
 	$(call checksum,$(SYNTH_INPUTS),$(RTL_FILES),Synthesis)
 
 $(RESULTS)/1_synth.odb: $(SUMS)/synth.sum
@@ -79,8 +88,8 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # Placement: global, then repair, detailed placement and setup repair
 GLOBAL_PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc \
-  $(addprefix $(PROJECT_DIR)/flow/,setup.tcl place.tcl eco_site.tcl eco_members.tcl global_place_done.tcl \
-  scan_stitch.tcl scan_enable.tcl place_report.tcl)
+  $(addprefix $(PROJECT_DIR)/flow/,setup.tcl place.tcl eco_site.tcl eco_members.tcl \
+  global_place_done.tcl macro_registers.tcl scan_stitch.tcl scan_enable.tcl place_report.tcl)
 
 $(SUMS)/global_place.sum: $(RESULTS)/2_floorplan.odb FORCE
 	$(call checksum,$(GLOBAL_PLACE_INPUTS),,Placement)
@@ -100,6 +109,53 @@ $(RESULTS)/3_6_place_repair_timing.odb: $(SUMS)/detail_place.sum
 
 .PHONY: place
 place: $(RESULTS)/3_6_place_repair_timing.odb
+
+# Clock tree, from the placement after its setup repair
+# The flow's tree step reads 3_place.odb, which it writes before that repair, so the
+# repaired database takes its place first.
+CTS_INPUTS := $(RESULTS)/3_6_place_repair_timing.odb $(PROJECT_DIR)/constraints/rmf_flow.sdc \
+  $(addprefix $(PROJECT_DIR)/flow/,clock_prepare.tcl clock.tcl detail_place.tcl eco_members.tcl place_report.tcl)
+
+$(SUMS)/cts.sum: $(RESULTS)/3_6_place_repair_timing.odb FORCE
+	$(call checksum,$(CTS_INPUTS),,Clock tree)
+
+$(RESULTS)/4_cts.odb: $(SUMS)/cts.sum
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts do-4_cts
+
+.PHONY: cts
+cts: $(RESULTS)/4_cts.odb
+
+# Global routing, with repair, antenna repair and the channel report
+GROUTE_INPUTS := $(RESULTS)/4_cts.odb \
+  $(addprefix $(PROJECT_DIR)/flow/,global_route.tcl global_route_done.tcl channel_report.tcl)
+
+$(SUMS)/groute.sum: $(RESULTS)/4_cts.odb FORCE
+	$(call checksum,$(GROUTE_INPUTS),,Routing)
+
+$(RESULTS)/5_1_grt.odb: $(SUMS)/groute.sum
+	$(ORFS) do-5_1_grt
+	@cat $(REPORTS)/channels.rpt
+
+.PHONY: groute
+groute: $(RESULTS)/5_1_grt.odb
+
+# Detailed routing and filler cells
+$(SUMS)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
+	$(call checksum,$(RESULTS)/5_1_grt.odb,,Routing)
+
+$(RESULTS)/5_route.odb: $(SUMS)/route.sum
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+.PHONY: route
+route: $(RESULTS)/5_route.odb
+
+# Metal fill, final report, netlist and GDS: 6_final.odb and 6_final.gds in $(RESULTS)
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+.PHONY: gds
+gds: $(RESULTS)/6_final.gds
 
 # Layout picture of the placed design, drawn off screen
 PICTURE := $(FLOW_DIR)/rmf_$(VARIANT)_placed.png
@@ -175,3 +231,15 @@ unit:
 # The test command of CI
 .PHONY: ci
 ci: model bench ci-flow early four-state
+
+# Scan shift through every chain of the placed (later the routed) database
+SCAN_DATABASE ?= $(RESULTS)/3_6_place_repair_timing.odb
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_DATABASE)
+	cd $(PROJECT_DIR) && tests/scan/run.sh $(SCAN_DATABASE) $(REPORTS)/scan_chains.rpt
+
+# Top-level bench at DOPPLER_REFS 3, 6 and 8, on cases from the model at each value
+.PHONY: doppler-refs
+doppler-refs:
+	cd $(PROJECT_DIR) && tests/doppler_refs/run.sh 3 6 8

@@ -232,7 +232,6 @@ module rmf #(
   // Resampler and combiner
   logic        resample_valid;
   logic [15:0] resample_power;
-  logic        resample_line_first;
   logic        resample_map_first;
   logic [15:0] resample_short;
   logic        resample_use_short;
@@ -253,7 +252,6 @@ module rmf #(
     .coef                (coef),
     .resample_valid      (resample_valid),
     .resample_power      (resample_power),
-    .resample_line_first (resample_line_first),
     .resample_map_first  (resample_map_first),
     .resample_short      (resample_short),
     .resample_use_short  (resample_use_short)
@@ -273,7 +271,6 @@ module rmf #(
     .gather_line         (gather_line[8:0]),
     .resample_valid      (resample_valid),
     .resample_power      (resample_power),
-    .resample_line_first (resample_line_first),
     .resample_map_first  (resample_map_first),
     .resample_short      (resample_short),
     .resample_use_short  (resample_use_short),

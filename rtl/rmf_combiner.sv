@@ -16,7 +16,6 @@ module rmf_combiner (
 
   input  logic        resample_valid,
   input  logic [15:0] resample_power,
-  input  logic        resample_line_first,
   input  logic        resample_map_first,
   input  logic [15:0] resample_short,
   input  logic        resample_use_short,
@@ -133,14 +132,24 @@ module rmf_combiner (
   end
 
   // Gain of the cell's line
-  logic [31:0] gain_current;
+  // The line's first cell is followed down the resampler, so the new gain is
+  // loaded at the advance that brings that cell here. The multiply then
+  // starts from a register next to it, not from the capture register at the
+  // gain table's pins.
+  logic [3:0]  line_first_ahead;
   logic [31:0] gain;
 
-  assign gain = resample_line_first ? gain_capture : gain_current;
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_first_ahead <= 4'd0;
+    end else begin
+      line_first_ahead <= {line_first_ahead[2:0], gather_valid & gather_line_first};
+    end
+  end
 
   always_ff @(posedge pipeline_clk) begin
-    if (resample_line_first) begin
-      gain_current <= gain_capture;
+    if (line_first_ahead[3]) begin
+      gain <= gain_capture;
     end
   end
 

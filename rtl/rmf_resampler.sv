@@ -23,7 +23,6 @@ module rmf_resampler (
 
   output logic          resample_valid,
   output logic [15:0]   resample_power,
-  output logic          resample_line_first,
   output logic          resample_map_first,
   output logic [15:0]   resample_short,
   output logic          resample_use_short
@@ -43,7 +42,6 @@ module rmf_resampler (
   // Cell fields carried alongside the arithmetic
   logic        valid      [1:STAGES];
   logic [15:0] power      [1:STAGES];
-  logic        line_first [1:STAGES];
   logic        map_first  [1:STAGES];
   logic        use_short  [1:STAGES];
   logic [3:0]  weight     [1:STAGES-1];
@@ -63,13 +61,11 @@ module rmf_resampler (
 
   always_ff @(posedge pipeline_clk) begin
     power[1] <= gather_power;
-    line_first[1] <= gather_line_first;
     map_first[1] <= gather_map_first;
     use_short[1] <= gather_use_short;
     weight[1] <= gather_weight;
     for (int s = 2; s <= STAGES; s++) begin
       power[s] <= power[s-1];
-      line_first[s] <= line_first[s-1];
       map_first[s] <= map_first[s-1];
       use_short[s] <= use_short[s-1];
     end
@@ -158,7 +154,6 @@ module rmf_resampler (
 
   assign resample_valid = valid[STAGES];
   assign resample_power = power[STAGES];
-  assign resample_line_first = line_first[STAGES];
   assign resample_map_first = map_first[STAGES];
   assign resample_use_short = use_short[STAGES];
 

@@ -23,7 +23,6 @@ module rmf_combiner_tb;
   logic [8:0]  gather_line = '0;
   logic        resample_valid = 1'b0;
   logic [15:0] resample_power = '0;
-  logic        resample_line_first = 1'b0;
   logic        resample_map_first = 1'b0;
   logic [15:0] resample_short = '0;
   logic        resample_use_short = 1'b0;
@@ -48,7 +47,6 @@ module rmf_combiner_tb;
     .gather_line         (gather_line),
     .resample_valid      (resample_valid),
     .resample_power      (resample_power),
-    .resample_line_first (resample_line_first),
     .resample_map_first  (resample_map_first),
     .resample_short      (resample_short),
     .resample_use_short  (resample_use_short),
@@ -143,7 +141,6 @@ module rmf_combiner_tb;
     resample_power = slot_power[s];
     resample_short = slot_use_short[s] ? slot_short[s] : 'x;
     resample_use_short = slot_use_short[s];
-    resample_line_first = slot_line_first[s];
     resample_map_first = slot_map_first[s];
     gather_valid = slot_valid[s + GATHER_AHEAD];
     gather_line_first = slot_line_first[s + GATHER_AHEAD];

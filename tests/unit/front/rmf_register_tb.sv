@@ -124,7 +124,6 @@ module rmf_register_tb;
     .gather_line         (9'd0),
     .resample_valid      (1'b0),
     .resample_power      (16'd0),
-    .resample_line_first (1'b0),
     .resample_map_first  (1'b0),
     .resample_short      (16'd0),
     .resample_use_short  (1'b0),

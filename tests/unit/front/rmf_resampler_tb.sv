@@ -23,7 +23,6 @@ module rmf_resampler_tb;
 
   logic          resample_valid;
   logic [15:0]   resample_power;
-  logic          resample_line_first;
   logic          resample_map_first;
   logic [15:0]   resample_short;
   logic          resample_use_short;
@@ -44,7 +43,6 @@ module rmf_resampler_tb;
     .coef                (coef),
     .resample_valid      (resample_valid),
     .resample_power      (resample_power),
-    .resample_line_first (resample_line_first),
     .resample_map_first  (resample_map_first),
     .resample_short      (resample_short),
     .resample_use_short  (resample_use_short)
@@ -75,7 +73,7 @@ module rmf_resampler_tb;
   // Expected output of each cell, in order
   logic [15:0] expected_short [$];
   logic [15:0] expected_power [$];
-  logic [3:0]  expected_flags [$];
+  logic [2:0]  expected_flags [$];
   logic [63:0] line_taps;
   int          errors = 0;
   int          checked = 0;
@@ -108,7 +106,7 @@ module rmf_resampler_tb;
     end
     expected_short.push_back(reference_short(samples, line_taps, weight));
     expected_power.push_back(gather_power);
-    expected_flags.push_back({1'b1, line_first, map_first, use_short});
+    expected_flags.push_back({1'b1, map_first, use_short});
     sent++;
   endtask
 
@@ -137,8 +135,8 @@ module rmf_resampler_tb;
   end
 
   task automatic check_output(input int index);
-    logic [3:0] flags;
-    flags = {resample_valid, resample_line_first, resample_map_first, resample_use_short};
+    logic [2:0] flags;
+    flags = {resample_valid, resample_map_first, resample_use_short};
     if (index >= expected_short.size()) begin
       return;
     end

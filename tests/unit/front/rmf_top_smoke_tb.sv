@@ -143,8 +143,9 @@ module rmf_top_smoke_tb;
     repeat (4) @(negedge clk_reg);
 
     expect_read(16'h0000, 32'h524D4601);
-    expect_read(16'h0008, 32'd6);
-    expect_read(16'h0024, 32'd13);
+    // the block's DOPPLER_REFS of 3 gives N = 12 and a rank of 9
+    expect_read(16'h0008, 32'd3);
+    expect_read(16'h0024, 32'd9);
 
     // Line r has g_lr = r + 1, with GAIN_SHIFT 2
     for (int r = 0; r < LINES; r++) begin
