@@ -208,10 +208,10 @@ model:
 	cd $(PROJECT_DIR) && python3 model/test_rmf_model.py
 	cd $(PROJECT_DIR) && python3 model/gen_cases.py --check
 
-# Lock, design description, every bench run, and the mutants
+# Lock, design description, every bench run, the mutants and coverage
 .PHONY: bench
 bench:
-	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-bench
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 # Line and branch coverage of the bench
 .PHONY: coverage

@@ -68,7 +68,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
 
 - `make model`: the model's self-tests and a check that `tests/cases/` equals a
   fresh generation;
-- `make bench`: `signoff run signoff/rmf.toml --only lock,design,bench,mutants`;
+- `make bench`: `signoff run signoff/rmf.toml --only lock,design,bench,mutants,coverage`;
 - `make ci-flow`: synthesis, floorplan and placement, with the constraint,
   macro and supply checks in both modes, then `make check-floorplan`, which
   holds the placed design to the floorplan and scan targets;
