@@ -114,7 +114,7 @@ place: $(RESULTS)/3_6_place_repair_timing.odb
 # The flow's tree step reads 3_place.odb, which it writes before that repair, so the
 # repaired database takes its place first.
 CTS_INPUTS := $(RESULTS)/3_6_place_repair_timing.odb $(PROJECT_DIR)/constraints/rmf_flow.sdc \
-  $(addprefix $(PROJECT_DIR)/flow/,clock_prepare.tcl clock.tcl detail_place.tcl eco_members.tcl place_report.tcl)
+  $(addprefix $(PROJECT_DIR)/flow/,clock_prepare.tcl clock.tcl clock_balance.tcl detail_place.tcl eco_members.tcl place_report.tcl)
 
 $(SUMS)/cts.sum: $(RESULTS)/3_6_place_repair_timing.odb FORCE
 	$(call checksum,$(CTS_INPUTS),,Clock tree)

@@ -431,6 +431,96 @@ if {$names ne $listed} {
 result scan-chains [expr {[llength $problems] == 0}] \
   "lengths [join $lengths /] (clk_core spread $spread), $scan_flops scan flops[expr {[llength $problems] ? ", [llength $problems] problems, first: [lindex $problems 0]" : ""}]"
 
+# SRAM registers at their pins
+# Each read-capture register lies within its face's halo and 40 um more of the read pin
+# that it captures. Port 1 address registers of the line-delay macros and the gain table
+# whose pins lie on the port 0 half of the macro (that face and the near end of a side
+# face) sit in the edge strip, beyond the halo. The tile banks' port 1 addresses come from a shared mux and
+# have no register of their own.
+proc through_buffers {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sky130_fd_sc_hd__buf_* $master] || [string match sky130_fd_sc_hd__clkbuf_* $master]
+          || [string match sky130_fd_sc_hd__dlygate* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+set far_captures {}
+set captures 0
+set address_registers 0
+set outside_strip {}
+foreach macro [concat $north_row $south_row] {
+  set box [$macro getBBox]
+  set north [expr {[$box yMin] > ([$core yMin] + [$core yMax]) / 2}]
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set band_face [expr {$north ? [$pin yMin] <= [$box yMin] : [$pin yMax] >= [$box yMax]}]
+    set reach [expr {($band_face ? $band_halo : $halo) + 40.0}]
+    if {[$iterm isOutputSignal]} {
+      foreach load [through_buffers [$iterm getNet]] {
+        set inst [$load getInst]
+        if {[$inst findITerm SCD] eq "NULL" || [[$load getMTerm] getName] ne "D"} {
+          continue
+        }
+        incr captures
+        set inst_box [$inst getBBox]
+        set dx [expr {max(0, max([$pin xMin] - [$inst_box xMax], [$inst_box xMin] - [$pin xMax]))}]
+        set dy [expr {max(0, max([$pin yMin] - [$inst_box yMax], [$inst_box yMin] - [$pin yMax]))}]
+        if {[um [expr {$dx + $dy}]] > $reach} {
+          lappend far_captures "[$inst getName] [format %.0f [um [expr {$dx + $dy}]]] um"
+        }
+      }
+    } elseif {[string match addr1* [[$iterm getMTerm] getName]] && ![string match *u_gather* [$macro getName]]
+              && ($north ? [$pin yMax] + [$pin yMin] > [$box yMax] + [$box yMin]
+                         : [$pin yMax] + [$pin yMin] < [$box yMax] + [$box yMin])} {
+      # Back through buffers to the driving register
+      set driver ""
+      set net [$iterm getNet]
+      for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "" || ![string match sky130_fd_sc_hd__*buf_* [[$driver getMaster] getName]]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      if {$driver eq "" || [$driver findITerm SCD] eq "NULL"} {
+        continue
+      }
+      incr address_registers
+      set driver_box [$driver getBBox]
+      set in_strip [expr {$north ? [um [$driver_box yMin]] >= [um [$box yMax]] + $halo - 0.01
+                                 : [um [$driver_box yMax]] <= [um [$box yMin]] - $halo + 0.01}]
+      if {!$in_strip} {
+        lappend outside_strip [$driver getName]
+      }
+    }
+  }
+}
+result macro-registers [expr {[llength $far_captures] == 0 && [llength $outside_strip] == 0 && $captures > 0}] \
+  "$captures read-capture registers, [llength $far_captures] beyond the halo and 40 um[expr {[llength $far_captures] ? " (first [lindex $far_captures 0])" : ""}];\
+  $address_registers port 1 address registers of the line delay and gain table, [llength $outside_strip] outside the edge strip[expr {[llength $outside_strip] ? " (first [lindex $outside_strip 0])" : ""}]"
+
 if {$failures} {
   puts "check_floorplan: $failures items failed"
   exit 1

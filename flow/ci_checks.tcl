@@ -114,6 +114,21 @@ foreach net {VPWR VGND} {
   }
 }
 
+# Names: a Verilog netlist cannot hold a cell and a net of one name
+set net_names [dict create]
+foreach net [$block getNets] {
+  dict set net_names [$net getName] 1
+}
+set clashes {}
+foreach inst [$block getInsts] {
+  if {[dict exists $net_names [$inst getName]]} {
+    lappend clashes [$inst getName]
+  }
+}
+if {[llength $clashes]} {
+  fail "[llength $clashes] cells named like a net, such as [lrange $clashes 0 2]"
+}
+
 if {[llength $failures]} {
   puts "ci-flow $::env(MODE): [llength $failures] failures"
   exit 1

@@ -10,7 +10,8 @@ SRAM_LARGE = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_SMALL).lef $(SRAM_DIR)/lef/$(SRAM_LARGE).lef
+# Run-time copies of the SRAM abstracts carry a gate area on each input pin for antenna repair
+export ADDITIONAL_LEFS = $(KIT_DIR)/$(SRAM_SMALL).lef $(KIT_DIR)/$(SRAM_LARGE).lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_SMALL).gds $(SRAM_DIR)/gds/$(SRAM_LARGE).gds
 
 # The SRAMs have only a typical Liberty. The run-time copies lack its 0.04 ns pin slew
@@ -21,7 +22,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 
-export SDC_FILE = $(PROJECT_DIR)/constraints/rmf_func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/rmf_flow.sdc
 export SKIP_REPORT_METRICS = 1
 
 # Synthesis
@@ -58,13 +59,24 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_report.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/place_report.tcl
-export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
 # Clock tree
 # Port budgets follow the built tree, so the flow's own repair after the tree is
 # replaced by clock.tcl, which reads the constraints again first.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock.tcl
-export RMF_SDC = $(PROJECT_DIR)/constraints/rmf_func.sdc
+export RMF_SDC = $(PROJECT_DIR)/constraints/rmf_flow.sdc
+
+# Repair after the tree and at global routing aims past zero, since extraction and the
+# router's detours take some of the slack back
+export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_done.tcl
+export SKIP_INCREMENTAL_REPAIR = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export DETAILED_ROUTE_END_ITERATION = 64

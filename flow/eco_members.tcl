@@ -18,10 +18,21 @@ foreach inst [$block getInsts] {
   if {![string match {u_resampler.use_short*} [$inst getName]]} {
     continue
   }
+  # Through repair buffers, to the D pins that the register feeds
   set last 1
-  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-    if {[$iterm getInst] ne $inst && [string match {u_resampler.use_short*} [[$iterm getInst] getName]]} {
-      set last 0
+  set nets [list [[$inst findITerm Q] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match {sky130_fd_sc_hd__*buf*} [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm X] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "D" && [string match {u_resampler.use_short*} [$load getName]]} {
+        set last 0
+      }
     }
   }
   if {$last} {

@@ -1,5 +1,7 @@
 # After global placement
 
+source $::env(PROJECT_DIR)/flow/macro_registers.tcl
+
 # Scan chains and the scan enable tree
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
 source $::env(PROJECT_DIR)/flow/scan_enable.tcl

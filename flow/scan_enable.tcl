@@ -12,20 +12,25 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_net [[$block findBTerm scan_en] getNet]
 
+# Buffers are named scan_enable_buffer_LEVEL_INDEX and drive nets scan_enable_LEVEL_INDEX.
+# A Verilog netlist cannot hold a cell and a net of one name, so the two never match.
+set buffer_pattern scan_enable_buffer_*
+
 # An earlier tree goes first, its loads back on the port
 set old_buffers {}
 foreach inst [$block getInsts] {
-  if {[string match scan_enable_* [$inst getName]]} {
+  if {[string match $buffer_pattern [$inst getName]]} {
     lappend old_buffers $inst
   }
 }
 set leaves {}
 foreach inst $old_buffers {
   $inst setDoNotTouch 0
+  [[$inst findITerm X] getNet] setDoNotTouch 0
 }
 foreach inst $old_buffers {
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal] && ![string match scan_enable_* [[$iterm getInst] getName]]} {
+    if {[$iterm isInputSignal] && ![string match $buffer_pattern [[$iterm getInst] getName]]} {
       lappend leaves $iterm
     }
   }
@@ -91,9 +96,8 @@ foreach {group_size cell} {40 sky130_fd_sc_hd__buf_8 10 sky130_fd_sc_hd__buf_16 
   for {set index 0} {$index < $groups} {incr index} {
     set group [lrange $loads [expr {$index * [llength $loads] / $groups}] \
       [expr {($index + 1) * [llength $loads] / $groups - 1}]]
-    set name scan_enable_${level}_$index
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] scan_enable_buffer_${level}_$index]
+    set net [odb::dbNet_create $block scan_enable_${level}_$index]
     [$buffer findITerm X] connect $net
     [$buffer findITerm A] connect $port_net
     foreach iterm $group {
@@ -113,9 +117,10 @@ foreach {group_size cell} {40 sky130_fd_sc_hd__buf_8 10 sky130_fd_sc_hd__buf_16 
   utl::info FLW 941 "scan_en level $level: $groups $cell for [llength $loads] loads"
 }
 
-# The placer's buffer removal and repair leave the tree alone until it is rebuilt
+# The placer's buffer removal and repair leave the tree, cells and nets, alone until it is rebuilt
 foreach inst [$block getInsts] {
-  if {[string match scan_enable_* [$inst getName]]} {
+  if {[string match $buffer_pattern [$inst getName]]} {
     $inst setDoNotTouch [expr {!$placed}]
+    [[$inst findITerm X] getNet] setDoNotTouch [expr {!$placed}]
   }
 }
