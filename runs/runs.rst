@@ -52,5 +52,26 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - 57,092 synthesized, 63,189 placed
      - 0.49 mm2 with taps, 45.6% used
 
-Records: ``01_first_placement.rst``, ``02_global_place_time.rst`` and
-``03_placed.rst``.
+   * - 04
+     - commit faff473 (RTL of 83f6c19)
+     - clock tree and repair
+     - +0.177 (flow SDC without the scan path; 0.000 negative in func)
+     - 0.000 in func
+     - -0.003
+     - not routed
+     - not run
+     - 64,637 in the placer's count
+     - 45.8% used after placement
+   * - 05
+     - commit faff473
+     - global route, stopped
+     - not judged
+     - not judged
+     - not judged
+     - about 8,400, not converging
+     - not run
+     - as run 04
+     - as run 04
+
+Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
+``03_placed.rst``, ``04_clock_tree.rst`` and ``05_global_route.rst``.

@@ -10,32 +10,35 @@ per `clk_core` cycle (80 MHz), 1,046 cycles after its long-range cell arrived.
 The block is flat in sky130hd, with nine SRAM macros: four tile banks, four
 line-delay memories and the gain table.
 
-![Placed layout, run 03](runs/03_placed.png)
+![Layout after the clock tree, run 04](runs/04_clock_tree.png)
 
-The design is not signed off. It has been placed on its floorplan, and the
-clock tree, routing, GDS and the full sign-off run have not been made yet.
-RTL freeze has not been declared.
+The design is not signed off. It has been placed on its floorplan and has a
+clock tree. Global route does not converge yet, and detailed routing, GDS and
+the full sign-off run have not been made. RTL freeze has not been declared.
 
 ## Targets and results
 
-Figures from commit 64d1a47 for the flow (run 03 in [runs/](runs/runs.rst))
-and from the signoff bench of the same RTL. Slack is at ss_100C_1v60 for setup
-and ff_n40C_1v95 for hold, with 5% OCV and the specification's uncertainties,
-on placement parasitics. The SRAMs have only a typical timing view, so paths
-through their pins are estimates.
+Figures from the runs in [runs/](runs/runs.rst): run 03 (commit 64d1a47,
+placement) and run 04 (commit faff473, clock tree), and from the signoff
+bench, mutants and coverage at commit 5152424. Slack is at ss_100C_1v60 for
+setup and ff_n40C_1v95 for hold, with 5% OCV and the specification's
+uncertainties, on placement parasitics. The SRAMs have only a typical timing
+view, so paths through their pins are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core setup | 12.5 ns period | WNS -0.028 ns, TNS -0.053 ns after placement (not routed) | run 03 |
-| clk_reg setup | 50 ns period | +24.66 ns after placement | run 03 |
-| Hold | 50 ps uncertainty, at ss and ff | +0.102 ns at ff after placement | run 03 |
+| clk_core setup | 12.5 ns period | no negative slack in func after the clock tree (not routed); WNS -0.028 ns after placement in run 03 | run 04 |
+| clk_reg setup | 50 ns period | +24.2 ns after the clock tree | run 04 |
+| Hold | 50 ps uncertainty, at ss and ff | -0.003 ns at ff after the clock tree | run 04 |
+| Clock skew | | about 0.54 ns of register arrivals (1st to 99th percentile) at ss | run 04 |
+| Global route | no overflow | about 8,400 overflow, not converging | run 05 |
 | Throughput | one cell per cycle | `bench_cycles_per_cell` 1.0 | signoff bench |
 | Latency | constant, at most 1,048 cycles | 1,046 in every run, spread 0 | signoff bench |
 | Size | about 36,000 cells | 57,092 cells after synthesis at `DOPPLER_REFS` 3 (0.37 mm2) | run 03 |
-| Utilization | 46% of the area left by macros and halos | 45.6% | run 03 |
+| Utilization | 46% of the area left by macros and halos | 45.8% | run 04 |
 | Outline | 2:1 | die 2,632.96 x 1,316.48 um | run 03 |
 | Routing layers | met1 to met4 | `MAX_ROUTING_LAYER` met4, no met5 shape | run 03 |
-| Scan | full scan, seven clk_core chains and one clk_reg chain | 837/836/837/837/837/836/837 and 87 flops | run 03 |
+| Scan | full scan, seven clk_core chains and one clk_reg chain | 837/836/837/836/837/836/837 and 87 flops; `make scan-shift` passes every chain on the placed database | run 04 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff mutants |
 | Coverage | 90% of lines and branches | 99.1% and 97.4% | signoff coverage |
 | Static IR drop | 2% per rail | not run | |
@@ -76,18 +79,26 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
 - `make four-state`: an Icarus simulation of the synthesized netlist in which
   no control output may be unknown after reset.
 
-Other targets: `make synth`, `floorplan`, `global_place`, `place`, `picture`,
-`coverage` and `unit` (the unit benches). Every result is rebuilt from the
+Other targets: `make synth`, `floorplan`, `global_place`, `place`, `cts`,
+`groute`, `picture`, `coverage`, `unit` (the unit benches), `scan-shift`
+(patterns through every chain of the placed netlist) and `doppler-refs` (the
+bench on model cases at `DOPPLER_REFS` 3, 6 and 8). Every result is rebuilt from the
 committed files; `build/` holds all of it. A stage reruns when the content of
 its inputs changes.
 
 ## Open items
 
-- Clock tree, routing, GDS and the full sign-off run.
-- Setup at ss misses by 0.028 ns on the combiner's gain multiply, whose cells
-  were placed far from the resampler (run 03).
-- Shift-mode paths get no hold repair yet.
-- The port-1 address registers are not yet held in the edge strips (design
-  review R6).
+- Global route overflows over the gain table and the line-delay macros
+  (run 05), so detailed routing, GDS, IR drop and the full sign-off run are
+  still to come, and with them `signoff/pending`.
+- Hold at ff is 3 ps short after the clock tree (run 04).
 - The signoff bench is built without assertions, so the line delay's port
   assertions run only in its unit bench (`tests/unit/back`).
+- Three mutants survive without a test that shows them (the bars are met):
+  `advance` stuck at 1 in the gather's `fill_map_start`, the line delay's
+  `write_rel` without reset, and `cell_line_first` inverted in the gather's
+  slot protection update. No port-visible difference was found for them.
+- The bench does not show the register port's 15-cycle hold-off after a core
+  reset; only the register unit bench (`tests/unit/front`) does.
+- `make scan-shift` checks chain lengths and data, not the order of the flops
+  in a chain, and runs shift only, with the SRAMs as stubs.
