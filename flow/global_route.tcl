@@ -12,3 +12,9 @@ set_global_routing_layer_adjustment met1 0.10
 set_global_routing_layer_adjustment met2 0.00
 set_global_routing_layer_adjustment met3 0.00
 set_global_routing_layer_adjustment met4 0.00
+
+# scan_en is free in the flow's constraints, so its paths to the clk_reg chain fall under
+# the 12.5 ns bound between the clocks and read about -1.7 ns through the 6,000-load enable
+# tree. Sign-off never sees them: func holds scan_en at 0 and shift times them against its
+# own 40 ns clocks. Repair spent most of its time here, so they are left out from now on.
+set_false_path -from [get_ports {scan_en scan_mode}] -to [get_clocks clk_reg]

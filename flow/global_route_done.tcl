@@ -1,9 +1,8 @@
 # After global routing
 
-# Antennas with a margin, ahead of detailed routing
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
-write_guides $::env(RESULTS_DIR)/route.guide
+# The flow's own antenna repair has run by now. A second round with a 30% ratio margin
+# added about 2,900 diodes and left the design too congested to route again (GRT-0232),
+# so the remaining violations go to the repair after detailed routing.
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 source $::env(PROJECT_DIR)/flow/channel_report.tcl

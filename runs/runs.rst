@@ -73,5 +73,17 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - as run 04
      - as run 04
 
+   * - 06
+     - commit faff473 and the next commit's global-route hook
+     - global route and repair
+     - +0.070
+     - 0
+     - +0.051
+     - 0
+     - not run
+     - as run 04 plus 158 hold buffers
+     - as run 04
+
 Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
-``03_placed.rst``, ``04_clock_tree.rst`` and ``05_global_route.rst``.
+``03_placed.rst``, ``04_clock_tree.rst``, ``05_global_route.rst`` and
+``06_global_route.rst``.

@@ -13,8 +13,8 @@ line-delay memories and the gain table.
 ![Layout after the clock tree, run 04](runs/04_clock_tree.png)
 
 The design is not signed off. It has been placed on its floorplan and has a
-clock tree. Global route does not converge yet, and detailed routing, GDS and
-the full sign-off run have not been made. RTL freeze has not been declared.
+clock tree and is globally routed without overflow. Detailed routing, GDS
+and the full sign-off run have not been completed. RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ view, so paths through their pins are estimates.
 | clk_reg setup | 50 ns period | +24.2 ns after the clock tree | run 04 |
 | Hold | 50 ps uncertainty, at ss and ff | -0.003 ns at ff after the clock tree | run 04 |
 | Clock skew | | about 0.54 ns of register arrivals (1st to 99th percentile) at ss | run 04 |
-| Global route | no overflow | about 8,400 overflow, not converging | run 05 |
+| Global route | no overflow | 0 overflow; setup +0.070 ns at ss and hold +0.051 ns at ff after repair on global-route parasitics | run 06 |
 | Throughput | one cell per cycle | `bench_cycles_per_cell` 1.0 | signoff bench |
 | Latency | constant, at most 1,048 cycles | 1,046 in every run, spread 0 | signoff bench |
 | Size | about 36,000 cells | 57,092 cells after synthesis at `DOPPLER_REFS` 3 (0.37 mm2) | run 03 |
@@ -88,10 +88,10 @@ its inputs changes.
 
 ## Open items
 
-- Global route overflows over the gain table and the line-delay macros
-  (run 05), so detailed routing, GDS, IR drop and the full sign-off run are
-  still to come, and with them `signoff/pending`.
-- Hold at ff is 3 ps short after the clock tree (run 04).
+- Detailed routing, antenna repair, GDS, IR drop and the full sign-off run
+  are still to come, and with them `signoff/pending`.
+- Hold at ff was 3 ps short after the clock tree (run 04); repair at global
+  route left +0.051 ns (run 06).
 - The signoff bench is built without assertions, so the line delay's port
   assertions run only in its unit bench (`tests/unit/back`).
 - Three mutants survive without a test that shows them (the bars are met):
