@@ -35,7 +35,7 @@ Figure                      Run 05       Run 06
 Overflow                    about 8,400  0
 Setup at ss after repair    not judged   +0.070 ns
 Hold at ff after repair     not judged   +0.051 ns
-Hold buffers added at route not judged   158
+Hold buffers at route       not judged   158
 ==========================  ===========  ===========
 
 Setup repair stopped short of its 0.2 ns margin on 6 endpoints (RSZ-0062).
