@@ -84,6 +84,17 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - as run 04 plus 158 hold buffers
      - as run 04
 
+   * - 07
+     - as run 06
+     - detailed route, stopped after 2 iterations
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 77,721 router violations
+     - as run 06
+     - as run 06
+
 Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
-``03_placed.rst``, ``04_clock_tree.rst``, ``05_global_route.rst`` and
-``06_global_route.rst``.
+``03_placed.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
+``06_global_route.rst`` and ``07_detailed_route.rst``.

@@ -13,8 +13,9 @@ line-delay memories and the gain table.
 ![Layout after the clock tree, run 04](runs/04_clock_tree.png)
 
 The design is not signed off. It has been placed on its floorplan and has a
-clock tree and is globally routed without overflow. Detailed routing, GDS
-and the full sign-off run have not been completed. RTL freeze has not been declared.
+clock tree and is globally routed without overflow, but the first detailed
+route did not converge (run 07), so there is no routed database, GDS or full
+sign-off run yet. RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -88,8 +89,10 @@ its inputs changes.
 
 ## Open items
 
-- Detailed routing, antenna repair, GDS, IR drop and the full sign-off run
-  are still to come, and with them `signoff/pending`.
+- Detailed routing does not converge: the met1 reserve that global route
+  needed leaves the band too little met1 (run 07). Detailed routing, antenna
+  repair, GDS, IR drop and the full sign-off run are still to come, and with
+  them `signoff/pending`.
 - Hold at ff was 3 ps short after the clock tree (run 04); repair at global
   route left +0.051 ns (run 06).
 - The signoff bench is built without assertions, so the line delay's port
