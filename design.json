@@ -62,9 +62,9 @@
       "+test=replay +cases=flush_gaps +reg_phase_ns=44.2",
       "+test=replay +cases=flush_window_low,flush_window_high +reg_phase_ns=23.6",
       "+test=replay +cases=straddle,straddle_step1 +reg_phase_ns=17.1",
-      "+test=replay +cases=late,late_step2 +reg_phase_ns=38.5",
+      "+test=replay +cases=late,late_step2,next_map_fill +reg_phase_ns=38.5",
       "+test=replay +cases=pairing +reg_phase_ns=5.4",
-      "+test=replay +cases=pause +reg_phase_ns=29.8",
+      "+test=replay +cases=pause,pause_map_start +reg_phase_ns=29.8",
       "+test=replay +cases=core_reset +reg_phase_ns=46.6",
       "+test=replay +cases=config_change +reg_phase_ns=13.3"
     ]

@@ -44,9 +44,9 @@ class LongRangeStream:
     def cell(self, number, power, last=0, user=0, valid=1):
         self.words.append(valid << 23 | number << 19 | user << 17 | last << 16 | power)
 
-    def send_map(self, number, powers, pause_after=(), last_faults=(), user_faults=()):
+    def send_map(self, number, powers, pause_after=(), last_faults=(), user_faults=(), pause_cycles=1):
         """powers: one list of 256 values a line. pause_after: cell indices (line, cell) followed
-        by one idle cycle. last_faults / user_faults: cells whose marker is flipped."""
+        by pause_cycles idle cycles. last_faults / user_faults: cells whose marker is flipped."""
         start = self.cycle
         lines = len(powers)
         for line, row in enumerate(powers):
@@ -59,7 +59,7 @@ class LongRangeStream:
                     user ^= 1
                 self.cell(number, power, last, user)
                 if (line, cell) in pause_after:
-                    self.idle(1)
+                    self.idle(pause_cycles)
         return start
 
     def hold_reset(self, start, cycles):
@@ -387,6 +387,53 @@ def case_pause():
     return config, lr, sr
 
 
+def case_pause_map_start():
+    noise = Noise(717)
+    config = [(model.ADDR_SR_LINES, 20)] + gain_writes(8, 0x8000, 0x6000)
+    lr = LongRangeStream()
+    sr = ShortRangeStream()
+    preamble(lr, noise)
+    lr.idle(300)
+    # The first map after each core reset pauses after its second cell, with the pipeline stopped and
+    # the map DMA offering short-range lines 16 to 19, which must wait. The numbers 9 and 0 are older
+    # than and equal to the fill's number after a reset, so a map start that reached the fill during
+    # the pause would drop map 9's short-range lines or let lines 16 to 19 replace map 0's first taps.
+    sr.send_map(9, noise.short_range_map(20), 0)
+    lr.send_map(9, noise.long_range_map(8), pause_after=[(0, 1)], pause_cycles=400)
+    lr.idle(1200)
+
+    reset = lr.cycle
+    lr.idle(6)
+    lr.hold_reset(reset, 16)
+    lr.idle(50)
+    sr.send_map(0, noise.short_range_map(20), max(reset + 40, sr.beats[-1][0] + 1))
+
+    # dropped after the reset
+    lr.send_map(15, noise.long_range_map(5, targets=0))
+    lr.idle(300)
+    lr.send_map(0, noise.long_range_map(8), pause_after=[(0, 1)], pause_cycles=400)
+    return config, lr, sr
+
+
+def case_next_map_fill():
+    noise = Noise(818)
+    # Only the first line of a map taps inside its short-range map (range start 1.9375, step 1/16 and
+    # four short-range lines). The short-range maps are 16 lines long, so the ring is full of map 1
+    # when long-range map 1 starts. Map 2 must be filled while map 1's later lines tap outside, because
+    # long-range map 2 follows without a gap and needs its first four lines at once.
+    config = [(model.ADDR_RANGE_START, 0x1F), (model.ADDR_RANGE_STEP, 0x01),
+              (model.ADDR_SR_LINES, 4)] + gain_writes(8, 0x8000, 0x7000)
+    lr = LongRangeStream()
+    sr = ShortRangeStream()
+    preamble(lr, noise)
+    lr.idle(1400)
+    time = sr.send_map(1, noise.short_range_map(16), 0)
+    sr.send_map(2, noise.short_range_map(16), time)
+    lr.send_map(1, noise.long_range_map(5))
+    lr.send_map(2, noise.long_range_map(5))
+    return config, lr, sr
+
+
 def case_core_reset():
     noise = Noise(808)
     config = [(model.ADDR_SR_LINES, 10), (model.ADDR_CFAR_SCALE, 0x280),
@@ -439,6 +486,8 @@ CASE_BUILDERS = {
     "late_step2": case_late_step2,
     "pairing": case_pairing,
     "pause": case_pause,
+    "pause_map_start": case_pause_map_start,
+    "next_map_fill": case_next_map_fill,
     "core_reset": case_core_reset,
     "config_change": case_config_change,
 }
