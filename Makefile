@@ -13,6 +13,8 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR := $(PROJECT_DIR)/build/flow
 VARIANT ?= base
 THREADS := 8
+# Detailed routing is most of the run, so it gets more threads, pinned so that it repeats
+ROUTE_THREADS := 12
 RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 
 KIT_DIR := $(FLOW_DIR)/kit
@@ -33,7 +35,7 @@ SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 SRAM_VIEWS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIBS := $(foreach view,$(SRAM_VIEWS),$(KIT_DIR)/$(view)_TT_1p8V_25C.lib)
 HASH := \#
-SECTIONS := Kit and design|Synthesis|Floorplan|Placement|Clock tree|Routing
+SECTIONS := Kit and design|Synthesis|Floorplan|Placement|Clock tree|Global routing|Detailed routing
 config_section = awk '/^$(HASH) ($(SECTIONS))$$/{on = ($$0 == "$(HASH) Kit and design" || $$0 == "$(HASH) $(1)")} on' \
   $(PROJECT_DIR)/flow/config.mk
 
@@ -131,7 +133,7 @@ GROUTE_INPUTS := $(RESULTS)/4_cts.odb \
   $(addprefix $(PROJECT_DIR)/flow/,global_route.tcl global_route_done.tcl channel_report.tcl)
 
 $(SUMS)/groute.sum: $(RESULTS)/4_cts.odb FORCE
-	$(call checksum,$(GROUTE_INPUTS),,Routing)
+	$(call checksum,$(GROUTE_INPUTS),,Global routing)
 
 $(RESULTS)/5_1_grt.odb: $(SUMS)/groute.sum
 	$(ORFS) do-5_1_grt
@@ -142,10 +144,10 @@ groute: $(RESULTS)/5_1_grt.odb
 
 # Detailed routing and filler cells
 $(SUMS)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
-	$(call checksum,$(RESULTS)/5_1_grt.odb,,Routing)
+	$(call checksum,$(RESULTS)/5_1_grt.odb,,Detailed routing)
 
 $(RESULTS)/5_route.odb: $(SUMS)/route.sum
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 .PHONY: route
 route: $(RESULTS)/5_route.odb
@@ -243,3 +245,49 @@ scan-shift: $(SCAN_DATABASE)
 .PHONY: doppler-refs
 doppler-refs:
 	cd $(PROJECT_DIR) && tests/doppler_refs/run.sh 3 6 8
+
+# Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and the mode SDCs
+# Each corner's timing model is written in a session of its own, since with both corners
+# loaded the fast view takes the slow clock-to-output.
+VIEWS := $(FLOW_DIR)/views
+
+.PHONY: views
+views: $(RESULTS)/6_final.gds
+	for corner in slow fast; do \
+	  $(ORFS) CORNERS=$$corner do-generate_abstract && \
+	  mv $(RESULTS)/rmf_$$corner.lib $(RESULTS)/rmf_$$corner.view.lib || exit 1; \
+	done
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/rmf.gds
+	cp $(RESULTS)/rmf.lef $(VIEWS)/rmf.lef
+	cp $(RESULTS)/rmf_slow.view.lib $(VIEWS)/rmf_ss_100C_1v60.lib
+	cp $(RESULTS)/rmf_fast.view.lib $(VIEWS)/rmf_ff_n40C_1v95.lib
+	cp $(RESULTS)/6_final.v $(VIEWS)/rmf.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/rmf.spef
+	cp $(PROJECT_DIR)/constraints/rmf_func.sdc $(PROJECT_DIR)/constraints/rmf_shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)
+
+# ------------------------------------------------------------------------------
+# Sign-off: every result rebuilt to GDS, the command, then the project's own scripts
+
+# Feed points for IR drop at the chip's met5 crossings (generated, committed)
+POWER_SOURCES := signoff/rmf_power.toml
+
+.PHONY: power-sources
+power-sources: $(RESULTS)/6_final.gds
+	cd $(PROJECT_DIR) && ODB=$(RESULTS)/6_final.odb OUTPUT=$(POWER_SOURCES) \
+	  openroad -no_init -exit flow/power_sources.tcl > $(LOGS)/power_sources.log 2>&1 \
+	  || { tail -5 $(LOGS)/power_sources.log; exit 1; }
+	@cd $(PROJECT_DIR) && git diff --quiet -- $(POWER_SOURCES) \
+	  || echo "power-sources: $(POWER_SOURCES) changed, commit it"
+
+# Every item runs even after one fails, and the target fails if any did
+.PHONY: signoff
+signoff: power-sources
+	@status=0; \
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory doppler-refs || status=1; \
+	exit $$status

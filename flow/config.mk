@@ -74,9 +74,15 @@ export RMF_SDC = $(PROJECT_DIR)/constraints/rmf_flow.sdc
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.05
 
-# Routing
+# Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+# The last overflows on the north row's port 0 pins clear after about 31 congestion iterations
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_done.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
+
+# Detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
-export DETAILED_ROUTE_END_ITERATION = 64
+# The router stops after 30 iterations, where a run that has not converged will not, and
+# the database is written with whatever violations remain
+export DETAILED_ROUTE_END_ITERATION = 30

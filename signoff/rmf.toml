@@ -1,9 +1,15 @@
-include = "signoff/rmf.limits.toml"
+include = ["signoff/rmf.limits.toml", "signoff/rmf_power.toml"]
 design = "design.json"
 patience = 4
 
+# A stage other than the final one can be judged while working: -D stage=5_1_grt
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/sky130hd/rmf/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/rmf/base/$stage.odb"
+gds = "build/flow/results/sky130hd/rmf/base/$stage.gds"
 
 # Modes
 [[mode]]
@@ -15,11 +21,14 @@ name = "shift"
 sdc = ["constraints/rmf_shift.sdc"]
 
 # Memories
+# The run-time LEF copies carry ANTENNAGATEAREA on every input pin, which the kit's lack
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = [
@@ -66,3 +75,9 @@ scheme = "other"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "In scan_mode the reset synchronizers are bypassed, so each domain takes its reset straight from the port and shifting never resets it"
+
+# Register port
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "The register port addresses bytes but every access is a whole 32-bit word, so the specification ignores address bits 1:0"
