@@ -16,9 +16,11 @@ specification below. This plan describes how the block is built to meet it.
 Where the two differ, the specification holds, and the last section lists the
 changes it made to the first plan.
 
-RTL freeze has not been declared. Figures that need a run (cell count, placed
-area, slack, chain lengths, power of the logic) come from the run records in
-runs/ and are not repeated here. Figures that rest on the kit's SRAM timing
+RTL freeze is declared at commit 83f6c19, the last change to rtl/. From then
+on an RTL change needs a reason from a report, a review or a failing test, and
+the outline below is fixed. Figures that need a run (cell count, placed area,
+slack, chain lengths, power of the logic) come from the run records in runs/
+and are not repeated here. Figures that rest on the kit's SRAM timing
 model, which exists only for the typical corner (1.8 V, 25 C), are marked as
 estimates.
 
@@ -562,17 +564,37 @@ The first synthesis (run 01 in runs/) counted 62,130 cells at ``DOPPLER_REFS``
 is far above the planned 36,000 because the mapping that gives fast adders at
 ss averages 6.5 um2 a cell, not 12.5, while the area is close to the plan's.
 ``DOPPLER_REFS`` is set to 3, the accepted value whose count comes nearest
-36,000. Placed with taps, scan and repair, the cells and taps take 0.49 mm2
-(run 03), so the band-face halos are 52 um deep and the band about 300 um,
-which uses 45.6% of the area left by macros and halos.
+36,000. Placed with taps, scan and repair, the cells and taps took 0.49 mm2 (run
+03), so the first passes ran with band-face halos 52 um deep and a band about
+300 um high, which used 45.6% of the area left by macros and halos.
 
-The outline joins the limits at RTL freeze, recomputed from the placed cell
-area. If that area is larger, the outline grows at 2:1. If it is smaller, the
-outline stays at the minimum and the band-face halos deepen until the area
-left holds the cells at 46%. At 0.50 mm2, for example, the minimum outline
-would be used at 40.6%. The area left must fall by 0.144 mm2, which over the
-4,881 um of band faces is a further 29 um on each band-face halo, and the
-band narrows to about 306 um.
+The outline is recomputed at RTL freeze from the cell area of the routed
+block, since utilization counts every cell that the layout holds. If that
+area is larger than 46% of the minimum outline's free area, the outline grows
+at 2:1. If it is smaller, the outline stays at the minimum and the band-face
+halos deepen until the area left holds the cells at 46%.
+
+At freeze the first routed pass holds 539,151 um2 of cells and taps after
+repair at global route (run 06), against 487,772 um2 placed. That needs 1.172
+mm2 of free area at 46%, less than the minimum outline's 1.230 mm2, so the
+outline stays at the minimum. The free area must fall by 0.058 mm2, which over
+the 4,881 um of band faces is 12 um on each band-face halo, so they are 32 um
+deep. A placed database is then held to 46 / 1.105 = 41.6%, the 10.5% being
+what the clock tree, hold buffers and repair added in that pass. The frozen
+outline is:
+
+==============================  =======================================
+Item                            Value
+==============================  =======================================
+Die                             2,632.96 x 1,316.48 um (3,466,239 um2)
+Core                            2,599.46 x 1,300.16 um (3,379,714 um2)
+Band-face halos                 32 um
+Area left by macros and halos   1.172 mm2
+==============================  =======================================
+
+Note that the halos do not change the routing room. Signal wires may cross a
+halo, so the band's horizontal tracks are the 400 um between the two rows'
+band faces whatever the halo depth, and only the cell density changes.
 
 Rows and orientation
 ~~~~~~~~~~~~~~~~~~~~

@@ -127,7 +127,10 @@ foreach inst [$block getInsts] {
     incr unplaced
     continue
   }
-  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  # Filler and decap cells of a routed database fill the rows and are not counted
+  if {[$master getType] ne "CORE_SPACER" && ![string match *__decap_* [$master getName]]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
   set box [$inst getBBox]
   foreach keep_out $macro_boxes {
     lassign $keep_out x1 y1 x2 y2
@@ -142,9 +145,9 @@ result keep-outs [expr {[llength $intruders] == 0 && $unplaced == 0}] \
   $unplaced unplaced"
 
 # Utilization of the area left by macros and halos, cells and taps together
-# Target 46%. The tolerance is 2 points: repair and the clock tree still add cells after
-# placement, and the band-face halos, which set the free area, move in whole rows of
-# 2.72 um, about 0.5 points a row on both faces.
+# Target 46% on the routed block. The clock tree, hold buffers and repair at global route
+# add about 10.5% to the placed cells (run 06: 487,772 to 539,151 um2), so a placed
+# database is held to 46 / 1.105 = 41.6%. The tolerance is 2 points.
 set free_area [expr {[um [$core dx]] * [um [$core dy]]}]
 foreach keep_out $macro_boxes {
   lassign $keep_out x1 y1 x2 y2
@@ -155,11 +158,19 @@ foreach keep_out $macro_boxes {
   set free_area [expr {$free_area - [um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]]}]
 }
 set utilization [expr {100.0 * $cell_area / $free_area}]
-set target 46.0
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set target [expr {$routed ? 46.0 : 46.0 / 1.105}]
 set tolerance 2.0
 result utilization [expr {abs($utilization - $target) <= $tolerance}] \
   "[format %.1f $utilization]% of [format %.0f $free_area] um2 left by macros and halos\
-  ([format %.0f $cell_area] um2 of cells and taps), target $target +- $tolerance"
+  ([format %.0f $cell_area] um2 of cells and taps, [expr {$routed ? "routed" : "placed"}]),\
+  target [format %.1f $target] +- $tolerance"
 
 # ECO site: every member in or beside the box that the flow set out, and the box near
 # 35% dense, so that the clipping guard fits beside them

@@ -82,7 +82,10 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_done.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # Detailed routing
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
-# The router stops after 30 iterations, where a run that has not converged will not, and
-# the database is written with whatever violations remain
-export DETAILED_ROUTE_END_ITERATION = 30
+# The band has about as many horizontal tracks as its nets need (met1 and met3 only, see
+# runs/), so the router does not converge on this floorplan: it went from 60,769 to about
+# 46,000 violations in its second iteration. It stops after 8 iterations, which bounds the
+# run to about an hour and leaves a routed database for the whole sign-off run, and the
+# antenna repair after routing is skipped, since each of its rounds routes again.
+export DETAILED_ROUTE_END_ITERATION = 8
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -8,7 +8,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # the chip's, so only met1 and met3 run east to west along the band. A flat met1 reserve
 # of 0.1 left the band's met1 46% used and the detailed router with about 78,000 met1
 # shorts, while 0.3 or more everywhere pushed the band's traffic into the north strip and
-# across D0. So met1 keeps 0.1 everywhere and 0.25 more in the band and the pocket, where
+# across D0. So met1 keeps 0.1 everywhere and 0.4 more in the band and the pocket, where
 # the cell pins crowd it, and the halos and strips keep their met1 for routing.
 set_global_routing_layer_adjustment met1 0.10
 set_global_routing_layer_adjustment met2 0.00
@@ -41,11 +41,11 @@ foreach inst [$block getInsts] {
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set_global_routing_region_adjustment [list $core_left $band_bottom $core_right $band_top] \
-  -layer met1 -adjustment 0.25
+  -layer met1 -adjustment 0.4
 # The pocket's reserve stops level with the north macros, since the strip's traffic turns
 # into the pocket above them
 set_global_routing_region_adjustment [list $pocket_left $band_top $core_right $north_faces] \
-  -layer met1 -adjustment 0.25
+  -layer met1 -adjustment 0.4
 
 # scan_en is free in the flow's constraints, so its paths to the clk_reg chain fall under
 # the 12.5 ns bound between the clocks and read about -1.7 ns through the 6,000-load enable

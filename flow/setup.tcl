@@ -12,10 +12,11 @@ set large_height 416.54
 
 # Keep-outs and strips
 set halo 20.0
-# Band-face halos are deepened until the area left by macros and halos holds the placed
-# cells and taps at 46%. About 0.49 mm2 placed needs 1.07 mm2, which is 0.16 mm2 less than
-# 20 um halos leave. The band faces are 4,881 um long, halos included, so 52 um a face.
-set band_halo 52.0
+# Band-face halos are deepened until the area left by macros and halos holds the routed
+# cells and taps at 46%. The first routed pass had 0.539 mm2 of them, which needs 1.172 mm2,
+# 0.058 mm2 less than 20 um halos leave. The band faces are 4,881 um long, halos included,
+# so 32 um a face.
+set band_halo 32.0
 set strip 30.0
 # Channels and edge halos are whole sites, the nearest to 40 um and 20 um
 set channel [expr {87 * $site_width}]
