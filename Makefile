@@ -35,7 +35,7 @@ SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 SRAM_VIEWS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIBS := $(foreach view,$(SRAM_VIEWS),$(KIT_DIR)/$(view)_TT_1p8V_25C.lib)
 HASH := \#
-SECTIONS := Kit and design|Synthesis|Floorplan|Placement|Clock tree|Global routing|Detailed routing
+SECTIONS := Kit and design|Synthesis|Floorplan|Placement|Clock tree|Global routing|Detailed routing|Final report
 config_section = awk '/^$(HASH) ($(SECTIONS))$$/{on = ($$0 == "$(HASH) Kit and design" || $$0 == "$(HASH) $(1)")} on' \
   $(PROJECT_DIR)/flow/config.mk
 
@@ -170,6 +170,17 @@ $(PICTURE): $(RESULTS)/3_6_place_repair_timing.odb $(PROJECT_DIR)/flow/picture.t
 .PHONY: picture
 picture: $(PICTURE)
 
+# The same picture of the routed database
+FINAL_PICTURE := $(FLOW_DIR)/rmf_$(VARIANT)_final.png
+
+$(FINAL_PICTURE): $(RESULTS)/6_final.gds $(PROJECT_DIR)/flow/picture.tcl
+	ODB=$(RESULTS)/6_final.odb PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(PROJECT_DIR)/flow/picture.tcl > $(LOGS)/picture_final.log 2>&1 \
+	  || { tail -5 $(LOGS)/picture_final.log; exit 1; }
+
+.PHONY: picture-final
+picture-final: $(FINAL_PICTURE)
+
 # ------------------------------------------------------------------------------
 # CI: the flow through placement, with its own checks
 
@@ -186,9 +197,11 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 	done
 	$(MAKE) --no-print-directory check-floorplan
 
-# Floorplan and scan targets on the placed database
+# Floorplan and scan targets on the placed (or, in make signoff, the final) database
+FLOORPLAN_DATABASE ?= $(RESULTS)/3_6_place_repair_timing.odb
+
 .PHONY: check-floorplan
-check-floorplan: $(RESULTS)/3_6_place_repair_timing.odb
+check-floorplan: $(FLOORPLAN_DATABASE)
 	@ODB=$< CHAINS=$(REPORTS)/scan_chains.rpt ECO_SITE=$(REPORTS)/eco_site.rpt PROJECT_DIR=$(PROJECT_DIR) \
 	  openroad -no_init -exit $(PROJECT_DIR)/flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|check_floorplan)" $(LOGS)/check_floorplan.log; \
@@ -287,7 +300,7 @@ signoff: power-sources
 	@status=0; \
 	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DATABASE=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory doppler-refs || status=1; \
 	exit $$status

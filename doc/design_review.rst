@@ -9,6 +9,7 @@ hazards. Only faults shown by a failing case are listed. The plan was fixed as
 each row says, without easing a requirement, and *Plan of the range-Doppler
 map fuser* describes the result. Rows R18 to R22 come from a second reading of
 the same kind, and R23 refines the fix of R4 as the specification settled it.
+R24 comes from a failing run rather than a reading, and changes the fix of R8.
 
 The last column names the run that covers each row. Directed bench runs are
 named by their ``+test`` argument, and replays of the reference model's cases
@@ -231,3 +232,13 @@ the README, not here.
      - The nearest range reference line inside the map stands in (line 3
        here), and where no range reference is inside, the CUT.
      - replay ``maps_short``
+   * - R24
+     - Holding the placed cells at 46% leaves the routed block at about 51%
+       (the clock tree, hold buffers and repair add about 10%), and the band
+       about 60% dense, up to 96% in 50 um tiles. The detailed route then
+       did not converge (runs 07 and 09).
+     - serious
+     - The outline is derived from the routed cell area, so the band-face
+       halos are 32 um, and a placed database is held to 41.6%. The band's
+       routing room, which the halos do not change, stays the limit (run 10).
+     - floorplan check on the placed and the final database, runs 09 and 10

@@ -184,6 +184,10 @@ set x2 [expr {round($site_right * $dbu)}]
 set y2 [expr {round($site_top * $dbu)}]
 set site_cells 0.0
 foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [string match *__decap_* [$master getName]]} {
+    continue
+  }
   set box [$inst getBBox]
   set dx [expr {min($x2, [$box xMax]) - max($x1, [$box xMin])}]
   set dy [expr {min($y2, [$box yMax]) - max($y1, [$box yMin])}]
@@ -273,8 +277,11 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met5"} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getName] eq "met5"} {
         incr high_shapes
       }
     }
@@ -293,6 +300,11 @@ result layers [expr {$top_layer eq "met4" && $high_shapes == 0}] \
   "MAX_ROUTING_LAYER '$top_layer', $high_shapes shapes on met5 or vias up to it"
 
 # Scan chains, traced in the database from scan_in to scan_out
+# Hold repair puts delay cells on the shift paths, so those count as repeaters too
+proc repeater {master} {
+  return [expr {[string match *buf* $master] || [string match *dlygate* $master] || [string match *dlymetal* $master]}]
+}
+
 proc scan_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -300,7 +312,7 @@ proc scan_loads {net} {
     set master [[[$iterm getInst] getMaster] getName]
     if {$pin eq "SCD"} {
       lappend loads [$iterm getInst]
-    } elseif {$pin eq "A" && [string match *buf* $master]} {
+    } elseif {$pin eq "A" && [repeater $master]} {
       set output [[$iterm getInst] findITerm X]
       if {[$output getNet] ne "NULL"} {
         lappend loads {*}[scan_loads [$output getNet]]
@@ -317,7 +329,7 @@ proc reaches_port {net port} {
     }
   }
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "A" && [string match *buf* [[[$iterm getInst] getMaster] getName]]} {
+    if {[[$iterm getMTerm] getName] eq "A" && [repeater [[[$iterm getInst] getMaster] getName]]} {
       set output [[[$iterm getInst] findITerm X] getNet]
       if {$output ne "NULL" && [reaches_port $output $port]} {
         return 1

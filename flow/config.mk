@@ -83,9 +83,15 @@ export SKIP_INCREMENTAL_REPAIR = 0
 
 # Detailed routing
 # The band has about as many horizontal tracks as its nets need (met1 and met3 only, see
-# runs/), so the router does not converge on this floorplan: it went from 60,769 to about
-# 46,000 violations in its second iteration. It stops after 8 iterations, which bounds the
-# run to about an hour and leaves a routed database for the whole sign-off run, and the
-# antenna repair after routing is skipped, since each of its rounds routes again.
-export DETAILED_ROUTE_END_ITERATION = 8
+# runs/), so the router needs its later iterations: with 32 um halos and the band's met1
+# reserve it fell from 51,517 violations to 847 by the ninth. The antenna repair after
+# routing is skipped while the route still has violations, since each of its rounds
+# routes the whole block again.
+export DETAILED_ROUTE_END_ITERATION = 30
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Final report
+# IR drop is analysed at sign-off, fed at the chip's met5 crossings; the flow's own
+# analysis looks for the platform's supply names, which this block does not use
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
