@@ -173,10 +173,12 @@ picture: $(PICTURE)
 # The same picture of the routed database
 FINAL_PICTURE := $(FLOW_DIR)/rmf_$(VARIANT)_final.png
 
+# It is scaled to 800 pixels and 32 colours, the size kept in runs/
 $(FINAL_PICTURE): $(RESULTS)/6_final.gds $(PROJECT_DIR)/flow/picture.tcl
 	ODB=$(RESULTS)/6_final.odb PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(PROJECT_DIR)/flow/picture.tcl > $(LOGS)/picture_final.log 2>&1 \
 	  || { tail -5 $(LOGS)/picture_final.log; exit 1; }
+	convert $@ -resize 800x -colors 32 $@
 
 .PHONY: picture-final
 picture-final: $(FINAL_PICTURE)

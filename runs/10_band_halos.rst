@@ -60,3 +60,10 @@ A lower placement density was tried on the side (``PLACE_DENSITY`` 0.45
 instead of 0.55, which fills the empty upper half of the pocket): the cells
 spread, but the global route's demand rose from 459,263 to 583,420 and it
 ended with 24 overflows, so the density stays at 0.55.
+
+GDS and a whole ``signoff run`` followed on this database, to find the
+configuration's faults before the longer route (22 minutes on 3 threads).
+It ended SIGNOFF FAIL with no pending list: 21 checks passed, among them
+bench, gatesim, equiv, crossings, power, ir (0.27% drop, 4.9 mV) and grid,
+and rtl, routing, antenna, drc, lvs, slack, clocks and electrical failed.
+Run 11 repeats it on the route of 30 iterations, with the misses listed.

@@ -95,6 +95,50 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - as run 06
      - as run 06
 
+   * - 08
+     - commit fbd9ba2, database of run 04
+     - global route and repair
+     - +0.039
+     - 0
+     - +0.050
+     - 0
+     - not run
+     - as run 04 plus 157 hold buffers and 2,003 diodes
+     - as run 04
+
+   * - 09
+     - as run 08
+     - detailed route, stopped in the second iteration
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 70,808 router violations after the first iteration
+     - as run 08
+     - as run 08
+
+   * - 10
+     - commit cd64086 (32 um band-face halos), from synthesis
+     - detailed route, bounded at 8 iterations, GDS, a trial sign-off run
+     - -0.966 (sign-off, one endpoint)
+     - -0.966
+     - -0.070 (sign-off, tt)
+     - 0
+     - 847 router violations, 248 DRC markers
+     - 56,673 synthesized, 65,443 placed
+     - 502,834 um2 of cells without taps and fill, 44.6% of the area left
+
+   * - 11
+     - commit feaa858, from run 10's global route, 30 router iterations
+     - detailed route, GDS, whole sign-off run (SIGNOFF OPEN)
+     - -0.966 (1 endpoint)
+     - -0.966
+     - -0.071 (tt)
+     - 0
+     - 47 router violations; sign-off 34 markers, 8 shorts, 29 DRC
+     - as run 10
+     - as run 10
 Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``03_placed.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
-``06_global_route.rst`` and ``07_detailed_route.rst``.
+``06_global_route.rst``, ``07_detailed_route.rst``, ``08_global_route.rst``,
+``09_detailed_route.rst``, ``10_band_halos.rst`` and ``11_signoff.rst``.

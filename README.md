@@ -10,50 +10,64 @@ per `clk_core` cycle (80 MHz), 1,046 cycles after its long-range cell arrived.
 The block is flat in sky130hd, with nine SRAM macros: four tile banks, four
 line-delay memories and the gain table.
 
-![Layout after the clock tree, run 04](runs/04_clock_tree.png)
+![Routed layout, run 11](runs/11_routed.png)
 
-The design is not signed off. It has been placed on its floorplan and has a
-clock tree and is globally routed without overflow, but the first detailed
-route did not converge (run 07), so there is no routed database, GDS or full
-sign-off run yet. RTL freeze has not been declared.
+The design is not signed off. RTL freeze is declared at commit 83f6c19, the
+last change to `rtl/`, and the outline is frozen at 2,632.96 x 1,316.48 um
+(the plan's Outline section). The block is routed to GDS and has had a whole
+sign-off run (run 11 in [runs/](runs/runs.rst), recorded in
+`runs/signoff.csv`), which ended SIGNOFF OPEN: every check that failed is
+listed in `signoff/pending` with its figure and cause. The main miss is the
+detailed route, which still has violations, because the band between the two
+macro rows has about as many horizontal tracks as its nets need.
 
 ## Targets and results
 
-Figures from the runs in [runs/](runs/runs.rst): run 03 (commit 64d1a47,
-placement) and run 04 (commit faff473, clock tree), and from the signoff
-bench, mutants and coverage at commit 5152424. Slack is at ss_100C_1v60 for
-setup and ff_n40C_1v95 for hold, with 5% OCV and the specification's
-uncertainties, on placement parasitics. The SRAMs have only a typical timing
-view, so paths through their pins are estimates.
+Figures from the whole sign-off run of run 11 unless another run is named.
+Slack is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with 5% OCV
+and the specification's uncertainties, on parasitics extracted from the
+routed layout. The SRAMs have only a typical timing view, so paths through
+their pins are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core setup | 12.5 ns period | no negative slack in func after the clock tree (not routed); WNS -0.028 ns after placement in run 03 | run 04 |
-| clk_reg setup | 50 ns period | +24.2 ns after the clock tree | run 04 |
-| Hold | 50 ps uncertainty, at ss and ff | -0.003 ns at ff after the clock tree | run 04 |
-| Clock skew | | about 0.54 ns of register arrivals (1st to 99th percentile) at ss | run 04 |
-| Global route | no overflow | 0 overflow; setup +0.070 ns at ss and hold +0.051 ns at ff after repair on global-route parasitics | run 06 |
-| Throughput | one cell per cycle | `bench_cycles_per_cell` 1.0 | signoff bench |
-| Latency | constant, at most 1,048 cycles | 1,046 in every run, spread 0 | signoff bench |
-| Size | about 36,000 cells | 57,092 cells after synthesis at `DOPPLER_REFS` 3 (0.37 mm2) | run 03 |
-| Utilization | 46% of the area left by macros and halos | 45.8% | run 04 |
-| Outline | 2:1 | die 2,632.96 x 1,316.48 um | run 03 |
-| Routing layers | met1 to met4 | `MAX_ROUTING_LAYER` met4, no met5 shape | run 03 |
-| Scan | full scan, seven clk_core chains and one clk_reg chain | 837/836/837/836/837/836/837 and 87 flops; `make scan-shift` passes every chain on the placed database | run 04 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff mutants |
-| Coverage | 90% of lines and branches | 99.1% and 97.4% | signoff coverage |
-| Static IR drop | 2% per rail | not run | |
-| Sign-off | SIGNOFF PASS | not run in full | |
+| clk_core setup | 12.5 ns period, 0.4 ns uncertainty | -0.966 ns at ss on 1 of 13,205 endpoints (a diode-loaded net); shift mode +15.57 ns | run 11 |
+| Hold | 50 ps uncertainty, at every corner | -0.071 ns at tt, -0.066 ns at ff, 5 endpoints on one scan path | run 11 |
+| Port skew | port registers near the mean clock arrival | 0.522 ns against 0.5 ns (7 of 113 port registers) | run 11 |
+| Clock tree | | latency 5.57 ns at ss; clock-pin slew 854 ps at tt against 150 ps on 252 of 5,943 pins | run 11 |
+| Throughput | one cell per cycle | `bench_cycles_per_cell` 1.0 | run 11 |
+| Latency | constant, at most 1,048 cycles | 1,046 in every run, spread 0 | run 11 |
+| Size | about 36,000 cells | 56,673 cells after synthesis at `DOPPLER_REFS` 3, 65,443 placed; 502,834 um2 of cells | run 11 |
+| Utilization | 46% of the area left by macros and halos | 44.6% of 1,171,784 um2 (cells and taps, routed) | run 11 |
+| Outline | 2:1, long edges north and south | die 2,632.96 x 1,316.48 um (3,466,239 um2), frozen | run 11 |
+| Routing layers | met1 to met4 | no signal or supply shape on met5 | run 11 |
+| Detailed route | no violation | 34 router markers and 8 shorts, all where supply straps meet SRAM pin faces | run 11 |
+| DRC | none | 29 markers, all in the block's supply stubs and strap ends | run 11 |
+| LVS | clean | 1 short (VPWR, VGND and one SRAM address net) | run 11 |
+| Antennas | none | 196 nets over the ratio (repair after routing not yet run) | run 11 |
+| Slew and load | Liberty and SDC limits | 1,240 pins over 0.75 ns at ss, 1 over capacitance, 2 scan ports unbuffered | run 11 |
+| Static IR drop | 2% per rail, 6 mW per macro | 0.27% (4.9 mV), fed at the assumed met5 crossings | run 11 |
+| Power | | 129.6 mW on the sustained workload (83.3 mW in the macros) | run 11 |
+| Scan | full scan, seven clk_core chains and one clk_reg chain | 837/836/837/836/837/836/837 and 87 flops; `make scan-shift` passes every chain on the routed database | run 11 |
+| Equivalence | final netlist equal to the synthesized one | pass | run 11 |
+| Netlist against RTL | | 253 of 6,115 registers differ, all in two-dimensional register arrays; cause not found | run 11 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | run 11 |
+| Coverage | 90% of lines and branches | 99.1% and 97.4% | run 11 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 21 checks pass, 8 open | run 11 |
 
 Cell counts are far above the planned 36,000 because the mapping averages
 6.5 um2 a cell. `DOPPLER_REFS` is 3, the accepted value (3 to 8) that comes
-nearest that count, as the plan's Floorplan section explains.
+nearest that count, as the plan's Floorplan section explains. The design is
+flat, so `rmf` is the only level and sign-off's own timing is the flat
+timing.
 
 ## Documents
 
 - `doc/interface.rst`: the specification of ports, streams, arithmetic,
   registers, resets and contention.
 - `doc/plan.rst`: the plan, with floorplan, clocking and the derived sizes.
+- `doc/integration.rst`: integration notes (views, pins, power and the
+  assumed met5 mesh, clocks, modes).
 - `doc/design_review.rst`: faults found in the plan and their fixes.
 - `runs/`: the run table and a record of each run that decided something.
 - `model/`: the bit-exact reference model and the generator of `tests/cases/`.
@@ -62,9 +76,9 @@ nearest that count, as the plan's Floorplan section explains.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
-Verilator 5, Icarus Verilog, KLayout, Python 3 and the sky130A kit in
-`$PDK_ROOT` (cells and SRAM macros). Only `SIGNOFF PASS` from `signoff run
-signoff/rmf.toml` signs the block off.
+Verilator 5, Icarus Verilog, KLayout, Magic, Netgen, Python 3 and the sky130A
+kit in `$PDK_ROOT` (cells and SRAM macros). Only `SIGNOFF PASS` from
+`signoff run signoff/rmf.toml` signs the block off.
 
 ## Building and testing
 
@@ -80,28 +94,58 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
 - `make four-state`: an Icarus simulation of the synthesized netlist in which
   no control output may be unknown after reset.
 
+`make signoff` rebuilds every result from the committed files to GDS, writes
+the IR-drop feed points (`signoff/rmf_power.toml`, from
+`flow/power_sources.tcl`), runs `signoff run signoff/rmf.toml` and then the
+project's own scripts: the scan shift simulation on the final database, the
+floorplan check on the final database, the four-state check and the
+`DOPPLER_REFS` 3, 6 and 8 bench. It takes about two hours and runs outside CI.
+`make views` writes the hand-off views (GDS, LEF, Liberty at each corner,
+netlist, SPEF and the mode SDCs) into `build/flow/views`.
+
 Other targets: `make synth`, `floorplan`, `global_place`, `place`, `cts`,
-`groute`, `picture`, `coverage`, `unit` (the unit benches), `scan-shift`
-(patterns through every chain of the placed netlist) and `doppler-refs` (the
-bench on model cases at `DOPPLER_REFS` 3, 6 and 8). Every result is rebuilt from the
-committed files; `build/` holds all of it. A stage reruns when the content of
-its inputs changes.
+`groute`, `route`, `gds`, `picture`, `picture-final`, `coverage`, `unit` (the
+unit benches), `scan-shift` and `doppler-refs`. Every result is rebuilt from
+the committed files, and `build/` holds all of it. A stage reruns when the
+content of its inputs changes.
+
+The SDCs set no slew limit on clock paths, so no clock-slew script of our own
+is needed; sign-off's clock checks still apply.
 
 ## Open items
 
-- Detailed routing does not converge: the met1 reserve that global route
-  needed leaves the band too little met1 (run 07). Detailed routing, antenna
-  repair, GDS, IR drop and the full sign-off run are still to come, and with
-  them `signoff/pending`.
-- Hold at ff was 3 ps short after the clock tree (run 04); repair at global
-  route left +0.051 ns (run 06).
+Every check that fails is a row of `signoff/pending`, with its figure and
+cause. In short:
+
+- The supply wiring meets the SRAM pins: the met4 band straps run onto the
+  macro faces and one met3 stub in channel N3 crosses both straps. That gives
+  the last router markers, the shorts, the LVS short and the DRC markers.
+- The antenna diodes that global-route repair adds come after the slew repair,
+  so some long nets carry their load unbuffered. That gives the slew and
+  capacitance misses and the worst setup path. The antenna repair after
+  routing is skipped in this pass.
+- Hold repair at global route stopped on one scan path in the gather.
+- The read-capture registers sit at the macro pins, away from their clock
+  leaves, so 252 clock pins see slow edges at tt.
+- Seven long-range input registers are clocked 0.52 ns before the mean.
+- `scan_in[7]` and `scan_out[1]` have no port buffer, since the chains are
+  stitched after the flow buffers the ports.
+- The rtl check pairs the bits of the two-dimensional register arrays with the
+  wrong partners, or finds a real difference there. Bench and gatesim pass on
+  both netlists, and equiv passes, but the cause is not found yet.
+- The ECO site filled to 41.2% after repair (target 35 +- 5).
+- The band between the macro rows has about as many horizontal tracks (met1
+  and met3 only) as its nets need, so the router needs all 30 iterations
+  (run 09, run 11). A floorplan with more horizontal room needs a change of
+  the plan and its review.
+- Mutant 94 (`write_rel` without reset in the line delay) survives: no
+  specified output shows it, since it only changes `out_tdata` while
+  `out_tvalid` is low.
 - The signoff bench is built without assertions, so the line delay's port
   assertions run only in its unit bench (`tests/unit/back`).
-- Three mutants survive without a test that shows them (the bars are met):
-  `advance` stuck at 1 in the gather's `fill_map_start`, the line delay's
-  `write_rel` without reset, and `cell_line_first` inverted in the gather's
-  slot protection update. No port-visible difference was found for them.
 - The bench does not show the register port's 15-cycle hold-off after a core
   reset; only the register unit bench (`tests/unit/front`) does.
 - `make scan-shift` checks chain lengths and data, not the order of the flops
   in a chain, and runs shift only, with the SRAMs as stubs.
+- The full `make signoff` from a clean checkout has not been run in one go:
+  run 11 ran its stages one at a time on the same scripts.
