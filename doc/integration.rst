@@ -69,7 +69,7 @@ Clocks
 
 ``clk_core`` (80 MHz) and ``clk_reg`` (20 MHz) are asynchronous to each
 other. The ``clk_core`` tree is built inside the block and includes the SRAM
-clock pins. Its insertion delay at ss is about 7 ns (run 04 in runs/), so a
+clock pins. Its mean insertion delay at ss is 5.57 ns (run 11 in runs/), so a
 chip that times the block's ports against an ideal clock must add it. The
 port budgets in the SDCs are the specification's and hold for the clock at
 the block's port.
