@@ -184,3 +184,39 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     [[lindex $members 0] getName] to [[lindex $members end] getName]"
 }
 close $report
+
+# Port buffers on the scan ports
+# The flow buffers the ports before the chains exist, so each scan port gets its buffer
+# here, placed at the pin, and the flops never meet a port directly.
+set port_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+proc pin_location {bterm} {
+  set box [$bterm getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 5000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 5000)}]
+  return [list $x $y]
+}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  foreach direction {in out} {
+    set bterm [$block findBTerm "scan_$direction\[$chain\]"]
+    set net [$bterm getNet]
+    set buffer [odb::dbInst_create $block $port_buffer "scan_${direction}_buffer_$chain"]
+    set buffered [odb::dbNet_create $block "scan_${direction}_buffered_$chain"]
+    if {$direction eq "in"} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $buffered
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $buffered
+    } else {
+      $bterm disconnect
+      $bterm connect $buffered
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $buffered
+    }
+    $buffer setLocation {*}[pin_location $bterm]
+    $buffer setPlacementStatus PLACED
+  }
+}
+utl::info FLW 935 "[expr {2 * [llength $chains]}] scan port buffers placed at their pins"
