@@ -86,6 +86,8 @@ foreach far $far_pins {
 }
 utl::info FLW 983 "$sram_buffers SRAM clock pins buffered beside the macro"
 
+source $::env(PROJECT_DIR)/flow/clock_leaves.tcl
+
 # Port budgets against the built tree, then setup and hold repair
 # ORFS has unset SDC_FILE by this step, so the constraint file comes in as RMF_SDC.
 set ::clock_tree_built 1
@@ -93,6 +95,12 @@ source $::env(RMF_SDC)
 estimate_parasitics -placement
 report_clock_skew -digits 3
 report_clock_min_period
+
+# Long wires
+# A long net that reaches routing unbuffered takes antenna diodes there and then misses its
+# slew (run 11: 1,240 pins, and a 715 fF net on the worst setup path). Wires over 500 um
+# are broken by buffers here, with a margin on slew and capacitance for the diodes to come.
+repair_design -max_wire_length 500 -slew_margin 20 -cap_margin 20 -verbose
 repair_timing_helper
 source $::env(PROJECT_DIR)/flow/detail_place.tcl
 detailed_placement
