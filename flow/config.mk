@@ -60,6 +60,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_report.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/place_report.tcl
 export TNS_END_PERCENT = 100
+# Slew and capacitance margins for every repair_design, so that the antenna diodes and the
+# router's detours do not take the pins over their limits
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Clock tree
 # Port budgets follow the built tree, so the flow's own repair after the tree is
@@ -80,6 +84,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_done.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
+# The flow's own antenna repair comes after its slew repair, so global_route_done.tcl runs
+# its own, ahead of a second slew and timing repair
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Detailed routing
 # The band has about as many horizontal tracks as its nets need (met1 and met3 only, see

@@ -1,7 +1,7 @@
 # Before global routing
 
-# conb_1 abutting some cells breaks npc.2 in the kit's rules
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# conb_1 padding, and the ECO site members' padding that keeps repair buffers out of the site
+source $::env(PROJECT_DIR)/flow/detail_place.tcl
 
 # Capacity held back for the detailed router, set here and not at the floorplan so that
 # the placer does not inflate cells by it. Horizontal tracks are the scarce ones: met5 is
