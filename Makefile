@@ -77,7 +77,7 @@ synth: $(RESULTS)/1_synth.odb
 
 # Floorplan: outline, pins, scan flops, macro rows, rows and taps, grid
 FLOORPLAN_INPUTS := $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc \
-  $(addprefix $(PROJECT_DIR)/flow/,setup.tcl pins.tcl scan_replace.tcl floorplan.tcl tapcell.tcl pdn.tcl pdn_stubs.tcl)
+  $(addprefix $(PROJECT_DIR)/flow/,setup.tcl pins.tcl scan_replace.tcl floorplan.tcl tapcell.tcl pdn.tcl pdn_stubs.tcl pdn_check.tcl)
 
 $(SUMS)/floorplan.sum: $(RESULTS)/1_synth.odb FORCE
 	$(call checksum,$(FLOORPLAN_INPUTS),,Floorplan)
@@ -116,7 +116,7 @@ place: $(RESULTS)/3_6_place_repair_timing.odb
 # The flow's tree step reads 3_place.odb, which it writes before that repair, so the
 # repaired database takes its place first.
 CTS_INPUTS := $(RESULTS)/3_6_place_repair_timing.odb $(PROJECT_DIR)/constraints/rmf_flow.sdc \
-  $(addprefix $(PROJECT_DIR)/flow/,clock_prepare.tcl clock.tcl clock_balance.tcl detail_place.tcl eco_members.tcl place_report.tcl)
+  $(addprefix $(PROJECT_DIR)/flow/,clock_prepare.tcl clock.tcl clock_balance.tcl clock_leaves.tcl detail_place.tcl eco_members.tcl place_report.tcl)
 
 $(SUMS)/cts.sum: $(RESULTS)/3_6_place_repair_timing.odb FORCE
 	$(call checksum,$(CTS_INPUTS),,Clock tree)
@@ -130,7 +130,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # Global routing, with repair, antenna repair and the channel report
 GROUTE_INPUTS := $(RESULTS)/4_cts.odb \
-  $(addprefix $(PROJECT_DIR)/flow/,global_route.tcl global_route_done.tcl channel_report.tcl)
+  $(addprefix $(PROJECT_DIR)/flow/,setup.tcl global_route.tcl global_route_done.tcl channel_report.tcl detail_place.tcl eco_members.tcl)
 
 $(SUMS)/groute.sum: $(RESULTS)/4_cts.odb FORCE
 	$(call checksum,$(GROUTE_INPUTS),,Global routing)
@@ -142,12 +142,28 @@ $(RESULTS)/5_1_grt.odb: $(SUMS)/groute.sum
 .PHONY: groute
 groute: $(RESULTS)/5_1_grt.odb
 
-# Detailed routing and filler cells
+# Detailed routing, kept as 5_2_route_drt.odb
 $(SUMS)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
 	$(call checksum,$(RESULTS)/5_1_grt.odb,,Detailed routing)
 
-$(RESULTS)/5_route.odb: $(SUMS)/route.sum
-	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_2_route_drt.odb: $(SUMS)/route.sum
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
+	mv $(RESULTS)/5_2_route.odb $@
+
+.PHONY: droute
+droute: $(RESULTS)/5_2_route_drt.odb
+
+# Post-route repair of timing, slew and antennas (route_eco.tcl), then filler cells
+ROUTE_ECO_INPUTS := $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_1_grt.sdc \
+  $(addprefix $(PROJECT_DIR)/flow/,route_eco.tcl setup.tcl global_route.tcl detail_place.tcl eco_members.tcl)
+
+$(SUMS)/route_eco.sum: $(RESULTS)/5_2_route_drt.odb FORCE
+	$(call checksum,$(ROUTE_ECO_INPUTS),,Detailed routing)
+
+$(RESULTS)/5_route.odb: $(SUMS)/route_eco.sum
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(PROJECT_DIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run
+	@cat $(REPORTS)/route_eco.rpt
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 .PHONY: route
 route: $(RESULTS)/5_route.odb
@@ -281,6 +297,25 @@ views: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.spef $(VIEWS)/rmf.spef
 	cp $(PROJECT_DIR)/constraints/rmf_func.sdc $(PROJECT_DIR)/constraints/rmf_shift.sdc $(VIEWS)/
 	ls -l $(VIEWS)
+
+# Clock latency of clk_core by segment at each sign-off corner, on the sign-off parasitics
+KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+CORNER_LIBS_ss_100C_1v60 := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+CORNER_LIBS_tt_025C_1v80 := $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+CORNER_LIBS_ff_n40C_1v95 := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SIGNOFF_OUT ?= build/signoff
+
+.PHONY: clock-latency
+clock-latency: $(SRAM_LIBS)
+	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  case $$corner in ss*) libs="$(CORNER_LIBS_ss_100C_1v60)";; tt*) libs="$(CORNER_LIBS_tt_025C_1v80)";; *) libs="$(CORNER_LIBS_ff_n40C_1v95)";; esac; \
+	  CORNER=$$corner LIBS="$$libs $(SRAM_LIBS)" ODB=$(RESULTS)/6_final.odb \
+	    SPEF=$(PROJECT_DIR)/$(SIGNOFF_OUT)/parasitics/$$corner.spef SDC=$(PROJECT_DIR)/constraints/rmf_func.sdc \
+	    OUTPUT=$(REPORTS)/clock_latency_$$corner.rpt PROJECT_DIR=$(PROJECT_DIR) \
+	    openroad -no_init -exit $(PROJECT_DIR)/flow/clock_latency.tcl > $(LOGS)/clock_latency_$$corner.log 2>&1 \
+	    || { tail -5 $(LOGS)/clock_latency_$$corner.log; exit 1; }; \
+	  cat $(REPORTS)/clock_latency_$$corner.rpt; \
+	done
 
 # ------------------------------------------------------------------------------
 # Sign-off: every result rebuilt to GDS, the command, then the project's own scripts
