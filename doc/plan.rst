@@ -829,8 +829,14 @@ Power grid
 
 The block's grid is met1 rails under the cells, met4 straps over the band,
 the pocket and the strips, and a met4 strap pair (VPWR and VGND, each at
-least 3.2 um wide) in every channel and edge halo. met3 stubs connect each
-channel strap to the met4 ring sides of the macros on both sides of it. The
+least 3.2 um wide) in every channel and edge halo. The straps over the band
+and the strips end at the halo edge, so no strap lies in front of an SRAM pin.
+Every channel's pair has the same order, so each macro face is nearer one
+rail's strap, and met3 stubs join that strap to the macro's ring on that face
+only. The other rail comes in on the opposite face, and no stub runs under
+the other rail's strap, where it would meet that strap's via stacks. The grid
+is checked against every SRAM pin's access before anything is placed on it
+(``flow/pdn_check.tcl``, in the floorplan step). The
 chip's met5 mesh runs east to west over the block and feeds the met4 straps
 where it crosses them. The block itself uses no met5, and IR drop is analysed
 with those crossings as the sources and 6 mW per macro.
@@ -871,6 +877,66 @@ tile-bank section, up to the east edge of G3, to 35% placement density, so the E
 be added without moving many neighbours. New ECO flops take the nearest
 existing clock leaf and the nearest scan chain, since the macro placement,
 pins, power grid and clock tree are frozen for the ECO.
+
+Closure of the frozen design
+----------------------------
+
+The first whole sign-off run (run 11) left eight checks open. Each class has
+one cause, and each fix is a row of *Design review of the range-Doppler map
+fuser* (R25 to R32).
+
+* Supply wiring. The band straps ended on the SRAM pin faces and one stub
+  crossed both straps of channel N3. The grid above fixes both, and the
+  floorplan step stops on any fault of that kind.
+* Long nets. The flow added its antenna diodes after its slew repair, so long
+  nets carried diodes unbuffered. Wires over 500 um are now broken by buffers
+  after the clock tree, the diodes go in at global routing with a 20% ratio
+  margin, and slew and timing repair run again after them, with a 20% margin
+  on slew and capacitance. What detailed routing still leaves goes to a
+  scripted repair on the routed database (``flow/route_eco.tcl``), which
+  locks the old cells and routes only the nets that it touches.
+* Clock leaves. A leaf of the tree builder could take read-capture registers
+  on both sides of a macro row. Each long leaf is now split by region (strips,
+  band, the channels between macros), and every group away from the leaf
+  buffer gets a copy of that buffer fed from the same net, so its latency
+  stays the leaf's.
+* Port registers. Registers that a data port reaches are held within 0.2 ns
+  of their clock's mean arrival at the tree, against the 0.5 ns of the
+  specification.
+* Scan ports. Every ``scan_in`` and ``scan_out`` gets a buffer at its pin
+  when the chains are stitched.
+* ECO site. The members' padding, which keeps repair buffers out of the
+  site, is set again before every legalization, the routed repair included.
+
+The band has about as many horizontal tracks as its nets need, so each routed
+run records the router's iterations and the band's global-route use. If the
+route still fails to converge with these fixes, the fallback is a reviewed
+floorplan change that turns the rows so that port 0 faces the band.
+
+Clip guard ECO
+--------------
+
+The map DMA writes 65535 where a short-range power clipped, and a clipped
+sample makes the interpolated short-range term wrong. The ECO revision drops
+the short-range term of a cell when any of its eight gathered samples is
+65535, flags each map in which that happened in a read-only STATUS bit
+(CLIP), and reads 0x524D4602 at ID. *Interface of the range-Doppler map
+fuser* gives the rules for both revisions. The base
+revision ships until the saturation policy is approved, and both are signed
+off.
+
+The change is made on the signed-off routed base. Macro placement and
+orientation, pins, pin order, outline, power grid and the clock tree's
+buffers stay as they are. A compare at the gather's stage-4 sample registers
+qualifies ``gather_use_short``, so the flag travels with its cell to the
+combiner's select, and the per-map flags and CLIP sit in the register file.
+The new cells go into the ECO site and the register file beside it, each new
+flop hangs on an existing leaf of the ungated ``clk_core`` tree and joins the
+nearest ``clk_core`` scan chain away from its end, and only touched nets are
+routed again, within 150 cells added and 400 moved. The frozen RTL and flow
+scripts stay as they are: the RTL and bench changes are patches in ``eco/``,
+applied to a copy, and the ECO revision has its own sign-off configuration
+(``signoff/rmf_eco.toml``) with the same limits.
 
 Changes against the first plan
 ------------------------------
