@@ -9,6 +9,18 @@ ordered-statistic CFAR on the result. It delivers one fused, tested cell per
 can be seen at the ports and registers. The numbers here are the ones the
 reference model (``model/rmf_model.py``) and the testbench check.
 
+The block is delivered in two revisions, which differ only as listed below.
+Everything else in this document holds for both.
+
+==========  ===========  =============================================================
+Revision    ID           Difference
+==========  ===========  =============================================================
+Base        0x524D4601   The shipping revision.
+Clip guard  0x524D4602   Drops the short-range term of a cell that meets a clipped
+                         short-range sample (see clip guard), and flags each map
+                         in which that happened in STATUS bit 4 (CLIP).
+==========  ===========  =============================================================
+
 Clocks and resets
 -----------------
 
@@ -126,9 +138,28 @@ Bits        Field
 ==========  ==============================================================
 
 ``out_tlast`` is high on the word of Doppler cell 255 and ``out_tuser`` on the
-word of the last cell of a map, both from the block's own count. While
-``out_tvalid`` is low, ``out_tdata``, ``out_tlast`` and ``out_tuser`` carry no
-meaning.
+word of the last cell of a map, both from the block's own count.
+
+``out_tdata``, ``out_tlast`` and ``out_tuser`` are registers that move with
+the pipeline. Each pipeline step (a long-range cell taken, or a cycle of a
+flush, see latency) moves one slot into them, and they change only at the
+third rising edge after a step. A slot either holds a word, with
+``out_tvalid`` high, or is empty, with ``out_tvalid`` low. Empty slots come out
+after a core reset and after a completed flush, until the next map's first
+word, and between two maps when a map starts within the previous
+map's flush. While ``out_tvalid`` is low the three outputs behave as follows:
+
+* Between slots they hold their values, so after a map's last word they keep
+  that word, ``out_tuser`` included, until the next slot.
+* ``out_tuser`` is low in an empty slot.
+* Among the empty slots before a map's first word, ``out_tlast`` is high in
+  those 1, 257, 513 and 769 slots before it (the last cells of the four lines
+  that the window looks ahead), and low in the others.
+* ``out_tdata`` of an empty slot is not specified. It is computed from old
+  contents of the line delay and changes from slot to slot.
+* A core reset clears ``out_tlast`` and ``out_tuser``. ``out_tdata`` keeps its
+  value through the reset, and after power-up it is unknown until the first
+  slot.
 
 A map shorter than five lines is a format error. Its words are delivered at
 the constant latency, but their values are not specified, and when another
@@ -148,7 +179,9 @@ cell sampled at edge 0 is sampled downstream at edge 1,046.
 
 A pause inside a map stops the pipeline, so every word still inside it when
 the pause begins leaves one cycle later for each paused cycle. Those are the
-words of the 1,045 cells taken before the pause. Cells taken after the pause
+words of the 1,043 cells taken before the pause. The words of the two cells
+before those are already in the last stages of the output path, which run on
+their own, and leave at the constant latency. Cells taken after the pause
 leave at the constant latency. A pause in a map that started during the
 previous map's flush delays only the new map's words, and the flush keeps
 its own rate.
@@ -205,6 +238,29 @@ long-range cell ``x`` and ``sh = GAIN_SHIFT``:
 * ``acc = x * g_lr + s_res * g_sr`` (without the short-range term, ``x * g_lr``),
 * ``fused = min((acc + rnd) >> sh, 65535)``, with ``rnd = 2**(sh - 1)`` for
   ``sh > 0`` and 0 for ``sh = 0``.
+
+Clip guard
+~~~~~~~~~~
+
+This section applies to the clip guard revision only. The map DMA writes
+65535 where a short-range power clipped, and such a sample would make the
+interpolated term wrong. A cell of a line that uses the short-range term is
+therefore fused without it (``acc = x * g_lr``) when any of its eight samples
+``s(t - 1 + k, c)``, for ``k = 0..3`` and ``c = j`` and ``(j + 1) mod 128``,
+equals 65535. Each sample counts whatever its coefficient and Doppler weight,
+so a sample multiplied by 0 still drops the term. A value of 65534 is not
+clipped, and the long-range cell ``x`` plays no part. A line that does not use
+the short-range term (a tap outside the map, or a late line) is fused as
+before and never counts as clipped.
+
+Every map taken by the block has its own clip flag, which is set by any of its
+cells that is fused without the term by this rule. At most two maps are in
+flight at a time, because a map of five lines (1,280 cycles) is longer than
+the latency. When a map's last word leaves (``out_tvalid`` and ``out_tuser``
+high), its flag is copied into CLIP, which then holds until the next map's
+last word leaves. Software reads CLIP after each map's last word, before the
+next map's last word, and no clear can race an event. A cell held by a pause
+counts once.
 
 CFAR
 ~~~~
@@ -313,8 +369,10 @@ writes to them are ignored.
 ========  ==============  ======  ============  ===============================================
 Address   Name            Access  Reset         Description
 ========  ==============  ======  ============  ===============================================
-0x0000    ID              RO      0x524D4601    Block identity.
+0x0000    ID              RO      see above     Block identity, by revision.
 0x0004    STATUS          RW1C    0             Bit 0 LATE, 1 PAUSE, 2 LR_FORMAT, 3 SR_FORMAT.
+                                                Bit 4 CLIP, read-only, in the clip guard revision
+                                                (0 in the base).
 0x0008    PARAMS          RO      D             Bits 3:0 DOPPLER_REFS.
 0x0010    RANGE_START     RW      0x0010        Bits 15:0, 4 fraction bits (1.0).
 0x0014    RANGE_STEP      RW      0x10          Bits 5:0, 4 fraction bits (1.0).
@@ -334,9 +392,15 @@ linearly between taps 1 and 2: ``h(f, 1) = (16 - f) * 1024``,
 ``h(f, 2) = f * 1024`` and the other two are 0. CFAR_RANK resets to
 ``(3 * N) / 4`` rounded down (13 for ``D = 6``). Unused register bits read 0.
 The gain table is a memory with no reset, so software must write every word
-that a map will use. STATUS bits are set by the events above and cleared by
-writing 1 to them. A bit that is set by an event in the same cycle as it is
-cleared stays set.
+that a map will use. STATUS bits 0 to 3 are set by the events above and
+cleared by writing 1 to them. A bit that is set by an event in the same cycle
+as it is cleared stays set. CLIP is read-only: writing 1 to it has no effect,
+and it changes only when a map's last word leaves or at a core reset.
+``reg_irq`` follows LATE alone in both revisions.
+
+CLIP after a map shorter than five lines (a format error) is not specified.
+A core reset clears both flags and CLIP, so CLIP reads 0 after it until the
+first map's last word leaves. A register reset leaves them as they are.
 
 Resets
 ------
@@ -383,7 +447,12 @@ Register access across a reset:
 * ``reg_ack`` never rises twice for one request and never shows a word other
   than the one read for that request. The read word is kept on the
   ``clk_reg`` side from the moment the acknowledge arrives there.
-* The first access after either reset ends is handled normally.
+* After a core reset the core side takes no request for 15 ``clk_core``
+  cycles, so that an acknowledge still on its way into ``clk_reg`` is settled
+  before a repeated access can change the read word. A request raised as the
+  reset ends is therefore acknowledged no earlier than 15 ``clk_core`` cycles
+  plus one ``clk_reg`` cycle after ``rst_core_n`` rises.
+* The first access after either reset ends is otherwise handled normally.
 
 Contention
 ----------

@@ -387,6 +387,20 @@ def case_pause():
     return config, lr, sr
 
 
+def case_pause_deep():
+    # Pauses after 1,045, 1,380 and 1,540 cells, when the pipeline holds the words of more than
+    # 1,043 cells of the same map
+    noise = Noise(727)
+    config = [(model.ADDR_SR_LINES, 11)] + gain_writes(8, 0x8000, 0x6000)
+    lr = LongRangeStream()
+    sr = ShortRangeStream()
+    preamble(lr, noise)
+    lr.idle(4)
+    sr.send_map(1, noise.short_range_map(11), 0)
+    lr.send_map(1, noise.long_range_map(8), pause_after=[(4, 20), (5, 99), (6, 3)])
+    return config, lr, sr
+
+
 def case_pause_map_start():
     noise = Noise(717)
     config = [(model.ADDR_SR_LINES, 20)] + gain_writes(8, 0x8000, 0x6000)
@@ -474,6 +488,226 @@ def case_config_change():
     return config, lr, sr
 
 
+# Clip guard revision
+
+def clip(lines, positions, value=model.FULL_SCALE):
+    """Writes value into short-range cells [(line, cell), ...] of a map."""
+    for line, cell in positions:
+        lines[line][cell] = value
+    return lines
+
+
+def unclipped_short_map(noise, lines):
+    """A short-range map whose own targets stay below full scale, so only the placed samples clip."""
+    return [[min(value, 60000) for value in row] for row in noise.short_range_map(lines)]
+
+
+def case_eco_taps():
+    # Eight clipped samples far apart. Each is tap t - 1, t, t + 1 and t + 2 of four lines and the
+    # Doppler cell j or j + 1 of four cells, so every one of the eight tap positions meets a clipped
+    # sample alone. The second map is clean, so CLIP goes back to 0.
+    noise = Noise(1101)
+    config = [(model.ADDR_SR_LINES, 16)]
+    config += coefficient_writes(cubic_coefficients()) + gain_writes(12, 0x6000, 0x7000)
+    lr = LongRangeStream()
+    sr = ShortRangeStream()
+    preamble(lr, noise)
+    lr.idle(4)
+    positions = [(3, 10), (5, 26), (7, 42), (9, 58), (4, 74), (6, 90), (8, 106), (10, 122)]
+    time = sr.send_map(1, clip(unclipped_short_map(noise, 16), positions), 0)
+    sr.send_map(2, unclipped_short_map(noise, 16), time)
+    lr.send_map(1, noise.long_range_map(12))
+    lr.send_map(2, noise.long_range_map(12))
+    return config, lr, sr
+
+
+def case_eco_weight0():
+    # Reset coefficients at range phase 0 weight only tap t, and Doppler step 0.5 gives weight 0 to
+    # cell j + 1 of every even cell, so most clipped samples here are multiplied by 0.
+    noise = Noise(1102)
+    config = [(model.ADDR_SR_LINES, 12)] + gain_writes(8, 0x5000, 0x7800)
+    lr = LongRangeStream()
+    sr = ShortRangeStream()
+    preamble(lr, noise)
+    lr.idle(4)
+    positions = [(2, 20), (4, 45), (5, 70), (7, 101), (9, 126)]
+    time = sr.send_map(1, clip(unclipped_short_map(noise, 12), positions), 0)
+    sr.send_map(2, unclipped_short_map(noise, 12), time)
+    lr.send_map(1, noise.long_range_map(8))
+    lr.send_map(2, noise.long_range_map(8))
+    return config, lr, sr
+
+
+def case_eco_wrap():
+    # Doppler start 1.5 and step 0.5: cells 251 and 252 take j = 127 and j + 1 = 0
+    noise = Noise(1103)
+    config = [(model.ADDR_DOPPLER_START, 0x18), (model.ADDR_SR_LINES, 12)]
+    config += coefficient_writes(cubic_coefficients()) + gain_writes(8, 0x6000, 0x7000)
+    lr = LongRangeStream()
+    sr = ShortRangeStream()
+    preamble(lr, noise)
+    lr.idle(4)
+    time = sr.send_map(1, clip(unclipped_short_map(noise, 12), [(3, 0), (6, 127), (9, 0), (9, 127)]), 0)
+    time = sr.send_map(2, clip(unclipped_short_map(noise, 12), [(5, 127)]), time)
+    sr.send_map(3, unclipped_short_map(noise, 12), time)
+    for number in (1, 2, 3):
+        lr.send_map(number, noise.long_range_map(8))
+    return config, lr, sr
+
+
+def case_eco_straddle():
+    # Doppler start 1.5 and step 0.5, so pairs with an odd j straddle two words and take both ports of
+    # a bank while the fill writes the next lines. Clipped samples sit on both sides of such pairs.
+    noise = Noise(1104)
+    config = [(model.ADDR_DOPPLER_START, 0x18), (model.ADDR_SR_LINES, 14), (model.ADDR_CFAR_RANK, 25)]
+    config += coefficient_writes(cubic_coefficients()) + gain_writes(12, 0x7800, 0x7800)
+    lr = LongRangeStream()
+    sr = ShortRangeStream()
+    preamble(lr, noise)
+    lr.idle(4)
+    first = [(6, 33), (7, 64), (9, 95), (10, 18), (11, 51), (12, 80)]
+    second = [(2, 41), (5, 100), (8, 7), (12, 120)]
+    time = sr.send_map(1, clip(unclipped_short_map(noise, 14), first), 0)
+    time = sr.send_map(2, clip(unclipped_short_map(noise, 14), second), time)
+    sr.send_map(3, unclipped_short_map(noise, 14), time)
+    for number, lines in ((1, 12), (2, 10), (3, 6)):
+        lr.send_map(number, noise.long_range_map(lines))
+    return config, lr, sr
+
+
+def case_eco_outside():
+    # Range start 0 and step 2.0: short-range line 0 is a tap only of line 0 (t = 0) and line 15 only
+    # of lines 7 and 8 (t + 2 >= 16), all outside, so their clipped samples raise no flag. Map 2 adds
+    # two inside clipped samples, one met by the last cell of its last inside line, so clipped samples
+    # are the last ones read before the outside lines at the end of map 2 and the start of map 3.
+    noise = Noise(1105)
+    config = [(model.ADDR_RANGE_START, 0x00), (model.ADDR_RANGE_STEP, 0x20), (model.ADDR_SR_LINES, 16)]
+    config += coefficient_writes(cubic_coefficients()) + gain_writes(10, 0x6000, 0x7000)
+    lr = LongRangeStream()
+    sr = ShortRangeStream()
+    preamble(lr, noise)
+    lr.idle(4)
+    outside = [(0, 5), (0, 64), (0, 127), (15, 0), (15, 77), (15, 126)]
+    time = sr.send_map(1, clip(unclipped_short_map(noise, 16), outside), 0)
+    time = sr.send_map(2, clip(unclipped_short_map(noise, 16), outside + [(7, 50), (12, 0)]), time)
+    sr.send_map(3, clip(unclipped_short_map(noise, 16), outside), time)
+    for number in (1, 2, 3):
+        lr.send_map(number, noise.long_range_map(10))
+    return config, lr, sr
+
+
+def case_eco_late():
+    # The late_step2 timing: short-range lines 22 and 23 of map 1 are taps only of the late line 10
+    # and of line 11, whose taps pass the map's end. Map 2 clips line 23 for its own line 10, on time,
+    # and line 21 for the last cell of that line. Map 3 follows at once, and its short-range map comes
+    # after it, so all its lines are late and read nothing after map 2's clipped samples.
+    noise = Noise(1106)
+    config = [(model.ADDR_RANGE_STEP, 0x20), (model.ADDR_SR_LINES, 24)] + gain_writes(16, 0x8000, 0x8000)
+    lr = LongRangeStream()
+    sr = ShortRangeStream()
+    preamble(lr, noise)
+    lr.idle(4)
+    first = lr.cycle
+    short = clip(unclipped_short_map(noise, 24), [(22, 9), (22, 90), (23, 40), (23, 127)])
+    sr.send_map(1, short[:23], 0)
+    last_line = ShortRangeStream()
+    last_line.send_map(1, short[23:], first + 10 * 256 + 40 - 63)
+    for beat in last_line.beats:
+        beat[2] = 0
+    sr.beats += last_line.beats
+    lr.send_map(1, noise.long_range_map(16))
+    sr.send_map(2, clip(unclipped_short_map(noise, 24), [(23, 60), (21, 127)]), sr.beats[-1][0] + 1)
+    lr.idle(3000)
+    lr.send_map(2, noise.long_range_map(12))
+    third = lr.send_map(3, noise.long_range_map(12))
+    sr.send_map(3, unclipped_short_map(noise, 24), third + 12 * 256 + 200)
+    return config, lr, sr
+
+
+def case_eco_65534():
+    # One below full scale at every tap position, and long-range cells at full scale: no guard, no flag
+    noise = Noise(1107)
+    config = [(model.ADDR_SR_LINES, 12)]
+    config += coefficient_writes(cubic_coefficients()) + gain_writes(8, 0x6000, 0x7000)
+    lr = LongRangeStream()
+    sr = ShortRangeStream()
+    preamble(lr, noise)
+    lr.idle(4)
+    near = [(line, cell) for line in range(2, 11, 2) for cell in range(line, 128, 9)]
+    time = sr.send_map(1, clip(unclipped_short_map(noise, 12), near, model.FULL_SCALE - 1), 0)
+    sr.send_map(2, clip(unclipped_short_map(noise, 12), near[::2], model.FULL_SCALE - 1), time)
+    for number in (1, 2):
+        powers = noise.long_range_map(8)
+        for line in range(8):
+            for cell in range(line * 7, 256, 41):
+                powers[line][cell] = model.FULL_SCALE
+        lr.send_map(number, powers)
+    return config, lr, sr
+
+
+def case_eco_back_to_back():
+    # Five-line maps back to back. A clipped sample in short-range line 1 is met by the first cells of
+    # its map, about 1,040 cells before the previous map's last word leaves.
+    noise = Noise(1108)
+    config = [(model.ADDR_SR_LINES, 8)] + gain_writes(8, 0x8800, 0x5800, slope=200)
+    lr = LongRangeStream()
+    sr = ShortRangeStream()
+    preamble(lr, noise)
+    lr.idle(4)
+    time = 0
+    for number, clipped in enumerate((0, 1, 0, 1, 1, 0), start=1):
+        positions = [(1, 3 + 17 * number)] if clipped else []
+        time = sr.send_map(number, clip(unclipped_short_map(noise, 8), positions), time)
+        lr.send_map(number, noise.long_range_map(5))
+    return config, lr, sr
+
+
+def case_eco_pause():
+    # Map 2's only clipped cells are in lines 0 to 3, and pauses of three cycles follow its first
+    # clipped cell in line 1 and the seven cells after it, so some pause holds a clipped cell in the
+    # gather. Each map starts after the previous flush and pauses within its first 1,040 cells.
+    noise = Noise(1109)
+    config = [(model.ADDR_SR_LINES, 11)] + gain_writes(8, 0x8000, 0x6000)
+    lr = LongRangeStream()
+    sr = ShortRangeStream()
+    preamble(lr, noise)
+    lr.idle(4)
+    time = sr.send_map(1, unclipped_short_map(noise, 11), 0)
+    time = sr.send_map(2, clip(unclipped_short_map(noise, 11), [(3, 30)]), time)
+    sr.send_map(3, unclipped_short_map(noise, 11), time)
+    lr.send_map(1, noise.long_range_map(8), pause_after=[(2, 10)], pause_cycles=3)
+    lr.idle(1100)
+    lr.send_map(2, noise.long_range_map(8), pause_after=[(1, 58 + k) for k in range(8)], pause_cycles=3)
+    lr.idle(1100)
+    lr.send_map(3, noise.long_range_map(8), pause_after=[(0, 1)], pause_cycles=20)
+    return config, lr, sr
+
+
+def case_eco_core_reset():
+    # Map 1 leaves CLIP set. A core reset in map 2, after its clipped cells and after map 1's last
+    # word, clears both flags and CLIP, so map 3 after it reads 0 and map 4 reads 1.
+    noise = Noise(1110)
+    config = [(model.ADDR_SR_LINES, 10), (model.ADDR_GAIN_SHIFT, 15)] + gain_writes(8, 0x4000, 0x3000, slope=100)
+    lr = LongRangeStream()
+    sr = ShortRangeStream()
+    preamble(lr, noise)
+    lr.idle(4)
+    time = sr.send_map(1, clip(unclipped_short_map(noise, 10), [(2, 70)]), 0)
+    sr.send_map(2, clip(unclipped_short_map(noise, 10), [(1, 12), (3, 99)]), time)
+    lr.send_map(1, noise.long_range_map(5))
+    second = lr.send_map(2, noise.long_range_map(8))
+    reset = second + 5 * 256 + 100
+    lr.hold_reset(reset, 16)
+    lr.idle(50)
+
+    # the map DMA is restarted after the reset; only the gain words survive it
+    time = sr.send_map(3, unclipped_short_map(noise, 10), reset + 60)
+    sr.send_map(4, clip(unclipped_short_map(noise, 10), [(4, 33)]), time)
+    lr.send_map(3, noise.long_range_map(6))
+    lr.send_map(4, noise.long_range_map(5))
+    return config, lr, sr
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "maps_short": case_maps_short,
@@ -487,24 +721,56 @@ CASE_BUILDERS = {
     "pairing": case_pairing,
     "pause": case_pause,
     "pause_map_start": case_pause_map_start,
+    "pause_deep": case_pause_deep,
     "next_map_fill": case_next_map_fill,
     "core_reset": case_core_reset,
     "config_change": case_config_change,
 }
 
+# Cases of the clip guard revision. A base case whose words change with the guard runs in that
+# revision as an eco_ copy, and every other base case must come out the same in both.
+ECO_CASE_BUILDERS = {
+    "eco_taps": case_eco_taps,
+    "eco_weight0": case_eco_weight0,
+    "eco_wrap": case_eco_wrap,
+    "eco_straddle": case_eco_straddle,
+    "eco_outside": case_eco_outside,
+    "eco_late": case_eco_late,
+    "eco_65534": case_eco_65534,
+    "eco_back_to_back": case_eco_back_to_back,
+    "eco_pause": case_eco_pause,
+    "eco_core_reset": case_eco_core_reset,
+    "eco_flush_window_low": case_flush_window_low,
+}
+
+ALL_BUILDERS = {**CASE_BUILDERS, **ECO_CASE_BUILDERS}
+
+
+def case_revision(name):
+    return 2 if name in ECO_CASE_BUILDERS else 1
+
 
 # Files
 
 def build(name):
-    config, lr, sr = CASE_BUILDERS[name]()
-    words, status = model.run_case(config, lr.words, sr.words(), block_doppler_refs())
+    config, lr, sr = ALL_BUILDERS[name]()
+    instance = model.Model(config, lr.words, sr.words(), block_doppler_refs(), case_revision(name))
+    words, status = instance.run()
     last_edge = max([word[0] for word in words], default=lr.cycle)
     lr_words = lr.words + [0] * max(0, last_edge + 1 - lr.cycle)
-    return config, lr_words, sr.words(), words, status
+    return config, lr_words, sr.words(), words, status, instance.clip_after
+
+
+def revision_neutral(name):
+    """A base case that the clip guard leaves unchanged: the same words and STATUS, CLIP never set."""
+    config, lr, sr = CASE_BUILDERS[name]()
+    base = model.run_case(config, lr.words, sr.words(), block_doppler_refs(), 1)
+    guarded = model.Model(config, lr.words, sr.words(), block_doppler_refs(), 2)
+    return guarded.run() == base and not any(guarded.clip_after.values())
 
 
 def write_case(name, folder):
-    config, lr_words, sr_words, words, status = build(name)
+    config, lr_words, sr_words, words, status, clip_after = build(name)
     path = os.path.join(folder, name)
     os.makedirs(path, exist_ok=True)
     with open(os.path.join(path, "config.hex"), "w") as handle:
@@ -517,8 +783,10 @@ def write_case(name, folder):
         for word in sr_words:
             handle.write(f"{word:016x}\n")
     with open(os.path.join(path, "out.hex"), "w") as handle:
+        # bit 34 of a map's last word: CLIP once that word has left
         for edge, user, last, data, _ in words:
-            handle.write(f"{(edge - model.LATENCY) << 36 | user << 33 | last << 32 | data:015x}\n")
+            clip_bit = clip_after.get(edge, 0) if user else 0
+            handle.write(f"{(edge - model.LATENCY) << 36 | clip_bit << 34 | user << 33 | last << 32 | data:015x}\n")
     with open(os.path.join(path, "status.hex"), "w") as handle:
         handle.write(f"{status:08x}\n")
     size = sum(os.path.getsize(os.path.join(path, file)) for file in os.listdir(path))
@@ -532,9 +800,15 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and compare with tests/cases")
     parser.add_argument("--out", default=CASES, help="folder to write the cases into")
+    parser.add_argument("--revision", type=int, choices=model.REVISIONS,
+                        help="only the cases of this revision (1 base, 2 clip guard; default both)")
     parser.add_argument("names", nargs="*", help="cases to write (default all)")
     arguments = parser.parse_args()
-    names = arguments.names or list(CASE_BUILDERS)
+    names = arguments.names or [name for name in ALL_BUILDERS
+                                if arguments.revision in (None, case_revision(name))]
+    unknown = [name for name in names if name not in ALL_BUILDERS]
+    if unknown:
+        parser.error(f"unknown case {' '.join(unknown)}")
 
     if arguments.check:
         scratch = tempfile.mkdtemp(prefix="rmf_cases_")
@@ -542,9 +816,14 @@ def main():
             for name in names:
                 write_case(name, scratch)
             failed = compare(scratch, names)
-            if not arguments.names and os.path.isdir(CASES):
+            if not arguments.names and arguments.revision is None and os.path.isdir(CASES):
                 for stale in sorted(set(os.listdir(CASES)) - set(names)):
                     print(f"{stale}: in {CASES} but not written by the generator")
+                    failed += 1
+            for name in names:
+                copied = "eco_" + name in ECO_CASE_BUILDERS
+                if case_revision(name) == 1 and not copied and not revision_neutral(name):
+                    print(f"{name}: changes with the clip guard but has no eco_{name} copy")
                     failed += 1
         finally:
             shutil.rmtree(scratch)
@@ -553,7 +832,8 @@ def main():
 
     for name in names:
         cycles, beats, count, status, size = write_case(name, arguments.out)
-        print(f"{name}: {cycles} cycles, {beats} beats, {count} words, STATUS {status:x}, {size} bytes")
+        print(f"{name}: revision {case_revision(name)}, {cycles} cycles, {beats} beats, {count} words, "
+              f"STATUS {status:x}, {size} bytes")
     return 0
 
 

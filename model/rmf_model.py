@@ -8,6 +8,9 @@ CELLS_PER_LINE = 256
 # The four flush lines plus the stages outside the line delay, so the last cell of a map also
 # leaves at the constant latency.
 DRAIN_ADVANCES = LATENCY - 1
+# A word takes this many pipeline steps, each on an advance, and then runs through the last
+# stages of the output path on its own, so a pause does not hold the oldest words
+STEPPED_STAGES = 1043
 SR_CELLS = 128
 SR_BEATS = 64
 RING_LINES = 16
@@ -18,7 +21,11 @@ FILL_PIPELINE = 8
 LATE_MARGIN = 32
 RESET_MARGIN = 8
 
-ID_VALUE = 0x524D4601
+# Base revision and the clip guard revision
+REVISIONS = (1, 2)
+ID_VALUES = {1: 0x524D4601, 2: 0x524D4602}
+ID_VALUE = ID_VALUES[1]
+FULL_SCALE = 0xFFFF
 
 ADDR_ID = 0x0000
 ADDR_STATUS = 0x0004
@@ -38,6 +45,10 @@ STATUS_LATE = 1
 STATUS_PAUSE = 2
 STATUS_LR_FORMAT = 4
 STATUS_SR_FORMAT = 8
+STATUS_CLIP = 16
+
+# A map end that software reads CLIP after stays this far from the next map end and from a core reset
+CLIP_READ_MARGIN = 100
 
 PER_MAP_FIELDS = {
     ADDR_RANGE_START: ("range_start", 0xFFFF),
@@ -76,11 +87,18 @@ def clamp(value, low, high):
     return max(low, min(high, value))
 
 
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"revision must be one of {REVISIONS}")
+    return revision
+
+
 class Registers:
-    def __init__(self, doppler_refs=6):
+    def __init__(self, doppler_refs=6, revision=1):
         if not 3 <= doppler_refs <= 8:
             raise ValueError("DOPPLER_REFS must be 3 to 8")
         self.doppler_refs = doppler_refs
+        self.revision = check_revision(revision)
         self.gain = [None] * MAX_MAP_LINES
         self.core_reset()
 
@@ -96,6 +114,7 @@ class Registers:
         self.gain_shift = 16
         self.coefficients = reset_coefficients()
         self.status = 0
+        self.clip = 0
 
     def write(self, address, data):
         address &= 0xFFFC
@@ -115,9 +134,10 @@ class Registers:
     def read(self, address):
         address &= 0xFFFC
         if address == ADDR_ID:
-            return ID_VALUE
+            return ID_VALUES[self.revision]
         if address == ADDR_STATUS:
-            return self.status
+            # CLIP is read-only, so a write of ones leaves it alone
+            return self.status | (self.clip << 4 if self.revision == 2 else 0)
         if address == ADDR_PARAMS:
             return self.doppler_refs
         if address in PER_MAP_FIELDS:
@@ -188,26 +208,43 @@ def combine(power, gain_word, shift, short=None):
     return min((acc + rounding) >> shift, 65535)
 
 
-def fuse_line(config, line, powers, short_lines):
-    """Fuse one long-range line. short_lines is None or the four tap lines (128 cells each)."""
+def cell_samples(config, cell, short_lines):
+    """The eight short-range samples of a cell: [column j, column j + 1], each taps t - 1 to t + 2."""
+    j, _ = doppler_position(config, cell)
+    j1 = (j + 1) % SR_CELLS
+    return [[short_lines[k][j] for k in range(4)],
+            [short_lines[k][j1] for k in range(4)]]
+
+
+def clipped(samples):
+    return any(value == FULL_SCALE for column in samples for value in column)
+
+
+def fuse_line(config, line, powers, short_lines, revision=1):
+    """Fuse one long-range line. short_lines is None or the four tap lines (128 cells each).
+    Returns the fused powers and, for each cell, whether the clip guard dropped its short-range term."""
     gain_word = config.gain[line % MAX_MAP_LINES]
     if gain_word is None:
         raise CaseError(f"gain word {line % MAX_MAP_LINES} is used but never written")
-    tap_line, phase = range_position(config, line)
+    _, phase = range_position(config, line)
     fused = []
+    guarded = []
     for cell, power in enumerate(powers):
         if power is None:
             fused.append(None)
+            guarded.append(False)
             continue
         short = None
+        dropped = False
         if short_lines is not None:
-            j, weight = doppler_position(config, cell)
-            j1 = (j + 1) % SR_CELLS
-            samples = [[short_lines[k][j] for k in range(4)],
-                       [short_lines[k][j1] for k in range(4)]]
-            short = resample(config.coefficients, phase, weight, samples)
+            _, weight = doppler_position(config, cell)
+            samples = cell_samples(config, cell, short_lines)
+            dropped = revision == 2 and clipped(samples)
+            if not dropped:
+                short = resample(config.coefficients, phase, weight, samples)
         fused.append(combine(power, gain_word, config.gain_shift, short))
-    return fused
+        guarded.append(dropped)
+    return fused, guarded
 
 
 # CFAR
@@ -313,13 +350,14 @@ def reset_intervals(lr_words):
 class Model:
     """Runs one vector case: register writes, long-range cycles and short-range beats."""
 
-    def __init__(self, config_writes, lr_words, sr_words, doppler_refs=6):
+    def __init__(self, config_writes, lr_words, sr_words, doppler_refs=6, revision=1):
         self.doppler_refs = doppler_refs
-        self.registers = Registers(doppler_refs)
+        self.revision = check_revision(revision)
+        self.registers = Registers(doppler_refs, revision)
         for address, data in config_writes:
             self.registers.write(address, data)
         self.configured = copy.deepcopy(self.registers)
-        self.reset_registers = Registers(doppler_refs)
+        self.reset_registers = Registers(doppler_refs, revision)
         self.lr_words = list(lr_words)
         self.sr_beats = [decode_sr(word) for word in sr_words]
         self.resets = reset_intervals(self.lr_words)
@@ -327,6 +365,7 @@ class Model:
         self.maps = []
         self.advances = []
         self.cell_advance = {}
+        self.clip_after = {}
 
     # Long-range side
 
@@ -414,10 +453,10 @@ class Model:
         self.end_edge = edge
 
     def output_edge(self, advance_index):
-        index = advance_index + LATENCY - 1
+        index = advance_index + STEPPED_STAGES
         if index >= len(self.advances):
             return None
-        return self.advances[index] + 1
+        return self.advances[index] + LATENCY - STEPPED_STAGES
 
     # Short-range side
 
@@ -645,6 +684,8 @@ class Model:
 
         words = self.fuse_and_test()
         status = self.final_status(fast, slow)
+        if self.revision == 2:
+            status |= self.clip_timeline(words) << 4
         return words, status
 
     def decide_lateness(self, fast, slow):
@@ -707,7 +748,11 @@ class Model:
                 if line.use_short:
                     tap_line, _ = range_position(config, line.line)
                     short_lines = [line.partner["data"][tap] for tap in tap_lines(tap_line)]
-                fused.append(fuse_line(config, line.line, powers, short_lines))
+                line_fused, guarded = fuse_line(config, line.line, powers, short_lines, self.revision)
+                fused.append(line_fused)
+                line.guarded = guarded
+                if any(guarded):
+                    lr_map.clipped = True
             count = len(lr_map.lines) if lr_map.complete else len(lr_map.lines) + 64
             fused += [[None] * CELLS_PER_LINE] * (count - len(fused))
             for line in lr_map.lines:
@@ -723,6 +768,8 @@ class Model:
                     last = 1 if cell == CELLS_PER_LINE - 1 else 0
                     user = 1 if lr_map.complete and last and line.line == len(lr_map.lines) - 1 else 0
                     words.append((out_edge, user, last, data, edge))
+                    if user:
+                        self.clip_after[out_edge] = 1 if getattr(lr_map, "clipped", False) else 0
         words.sort()
         return words
 
@@ -744,12 +791,26 @@ class Model:
             raise CaseError("fill bounds disagree on STATUS")
         return status
 
+    def clip_timeline(self, words):
+        """CLIP after the run. A map's last word copies its flag into CLIP and a core reset clears it,
+        and every map end keeps CLIP_READ_MARGIN clear for the read that follows it."""
+        events = [(edge, "map_end") for edge, user, _, _, _ in words if user]
+        events += [(start, "reset") for start, _ in self.resets]
+        events.sort()
+        values = [self.clip_after[edge] if kind == "map_end" else 0 for edge, kind in events]
+        for index in range(len(events) - 1):
+            (edge, kind), (next_edge, _) = events[index], events[index + 1]
+            close = next_edge < edge + CLIP_READ_MARGIN
+            if kind == "map_end" and close and values[index] != values[index + 1]:
+                raise CaseError(f"map end at edge {edge} leaves no time to read CLIP before edge {next_edge}")
+        return values[-1] if values else 0
+
     def check_status_margin(self, edge):
         for start, end in self.resets:
             if start - RESET_MARGIN <= edge < end + RESET_MARGIN:
                 raise CaseError(f"status event at edge {edge} is too close to the core reset at {start}")
 
 
-def run_case(config_writes, lr_words, sr_words, doppler_refs=6):
+def run_case(config_writes, lr_words, sr_words, doppler_refs=6, revision=1):
     """Expected output words (edge, out_tuser, out_tlast, out_tdata, sampling edge) and STATUS."""
-    return Model(config_writes, lr_words, sr_words, doppler_refs).run()
+    return Model(config_writes, lr_words, sr_words, doppler_refs, revision).run()

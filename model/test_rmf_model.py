@@ -132,7 +132,7 @@ def test_resampler_doppler_wrap():
     short[1][127] = 1000
     short[1][0] = 3000
     short[1][1] = 5000
-    fused = model.fuse_line(config, 0, [0] * 256, short)
+    fused, _ = model.fuse_line(config, 0, [0] * 256, short)
     assert fused[252] == 2000
     assert fused[253] == 3000
     assert fused[255] == 5000
@@ -216,11 +216,11 @@ def test_pause_delays_words_in_flight():
     assert status == model.STATUS_PAUSE
     assert len(words) == 8 * 256
     latencies = [edge - sample for edge, _, _, _, sample in words]
-    assert latencies.count(1047) == 1045
-    assert latencies.count(1046) == 8 * 256 - 1045
+    assert latencies.count(1047) == 1043
+    assert latencies.count(1046) == 8 * 256 - 1043
     pause = instance.maps[0].lines[5].edges[99] + 1
     assert all(latency == 1047 for (_, _, _, _, sample), latency in zip(words, latencies)
-               if pause - 1045 <= sample < pause)
+               if pause - 1043 <= sample < pause)
 
 
 def test_core_reset_drops_and_restores_reset_values():
@@ -281,6 +281,136 @@ def test_borderline_fill_is_refused():
     except model.CaseError:
         return
     assert False, "a tap line done at the line's first cell was accepted"
+
+
+# Clip guard revision
+
+def guard_config():
+    config = model.Registers(6, 2).map_config()
+    config.doppler_start, config.doppler_step = 0x00, 0x08
+    config.gain[0] = 0x4000_8000
+    return config
+
+
+def tap_lines_with(value, line, cell):
+    short = [[1000 + 10 * k + c % 7 for c in range(model.SR_CELLS)] for k in range(4)]
+    short[line][cell] = value
+    return short
+
+
+def test_revision_registers():
+    assert model.Registers(6, 1).read(model.ADDR_ID) == 0x524D4601
+    assert model.Registers(6, 2).read(model.ADDR_ID) == 0x524D4602
+    registers = model.Registers(6, 2)
+    registers.status = 0xF
+    registers.clip = 1
+    registers.write(model.ADDR_STATUS, 0xFFFF_FFFF)
+    assert registers.read(model.ADDR_STATUS) == model.STATUS_CLIP
+    base = model.Registers(6, 1)
+    base.clip = 1
+    assert base.read(model.ADDR_STATUS) == 0
+    try:
+        model.Registers(6, 3)
+    except ValueError:
+        return
+    assert False, "revision 3 was accepted"
+
+
+def test_guard_every_tap_position():
+    # Cell 20 at Doppler step 0.5 takes j = 10, so its samples are cells 10 and 11 of the four taps
+    config = guard_config()
+    power = [700] * 256
+    plain, _ = model.fuse_line(config, 0, power, tap_lines_with(1000, 0, 0), revision=2)
+    for k in range(4):
+        for column, cell in enumerate((10, 11)):
+            short = tap_lines_with(model.FULL_SCALE, k, cell)
+            fused, guarded = model.fuse_line(config, 0, power, short, revision=2)
+            assert guarded[20] and fused[20] == model.combine(700, 0x4000_8000, 16), (k, column)
+            base, unguarded = model.fuse_line(config, 0, power, short, revision=1)
+            assert not any(unguarded) and base[20] != fused[20], (k, column)
+            assert fused[100] == plain[100]
+
+
+def test_guard_ignores_weights_and_coefficients():
+    # Phase 0 of the reset coefficients weights only tap t, and cell 20 has Doppler weight 0, so
+    # tap t + 2 at cell 11 enters with coefficient 0 and weight 0 and still drops the term.
+    config = guard_config()
+    short = tap_lines_with(model.FULL_SCALE, 3, 11)
+    fused, guarded = model.fuse_line(config, 0, [700] * 256, short, revision=2)
+    assert guarded[20] and guarded[21] and guarded[22] and guarded[23]
+    assert fused[20] == model.combine(700, 0x4000_8000, 16)
+    base, _ = model.fuse_line(config, 0, [700] * 256, short, revision=1)
+    assert base[20] == model.combine(700, 0x4000_8000, 16, short[1][10])
+
+
+def test_guard_doppler_wrap_and_near_full_scale():
+    config = guard_config()
+    short = tap_lines_with(model.FULL_SCALE, 1, 0)
+    _, guarded = model.fuse_line(config, 0, [700] * 256, short, revision=2)
+    assert [cell for cell, flag in enumerate(guarded) if flag] == [0, 1, 254, 255]
+    short = tap_lines_with(model.FULL_SCALE - 1, 1, 0)
+    fused, guarded = model.fuse_line(config, 0, [700] * 256, short, revision=2)
+    assert not any(guarded)
+    assert fused == model.fuse_line(config, 0, [700] * 256, short, revision=1)[0]
+
+
+def test_clip_flags_follow_their_maps():
+    # Back to back, map 2's clipped cells come out of the gather before map 1's last word leaves
+    noise = gen_cases.Noise(11)
+    lr = gen_cases.LongRangeStream()
+    sr = gen_cases.ShortRangeStream()
+    gen_cases.preamble(lr, noise)
+    lr.idle(4)
+    time = 0
+    for number, positions in ((1, []), (2, [(1, 40)]), (3, [])):
+        time = sr.send_map(number, gen_cases.clip(gen_cases.unclipped_short_map(noise, 8), positions), time)
+        lr.send_map(number, noise.long_range_map(5))
+    config = [(model.ADDR_SR_LINES, 8)] + single_gain(8)
+    instance = model.Model(config, lr.words, sr.words(), revision=2)
+    words, status = instance.run()
+    assert [instance.clip_after[edge] for edge in sorted(instance.clip_after)] == [0, 1, 0]
+    assert status == 0
+    base_words, base_status = model.run_case(config, lr.words, sr.words(), revision=1)
+    assert base_status == 0
+    changed = [a[4] for a, b in zip(words, base_words) if a[3] != b[3]]
+    assert changed and all(instance.maps[1].first_edge <= edge < instance.maps[2].first_edge for edge in changed)
+
+
+def test_clip_not_flagged_outside_or_late():
+    for name in ("eco_outside", "eco_late"):
+        config, lr, sr = gen_cases.ECO_CASE_BUILDERS[name]()
+        instance = model.Model(config, lr.words, sr.words(), gen_cases.block_doppler_refs(), 2)
+        instance.run()
+        first = instance.maps[0]
+        assert not first.__dict__.get("clipped", False), name
+        assert all(not any(getattr(line, "guarded", [])) for line in first.lines), name
+
+
+def test_clip_cleared_by_core_reset():
+    config, lr, sr = gen_cases.ECO_CASE_BUILDERS["eco_core_reset"]()
+    instance = model.Model(config, lr.words, sr.words(), gen_cases.block_doppler_refs(), 2)
+    _, status = instance.run()
+    assert instance.maps[1].complete is False and getattr(instance.maps[1], "clipped", False)
+    assert [instance.clip_after[edge] for edge in sorted(instance.clip_after)] == [1, 0, 1]
+    assert status == model.STATUS_CLIP
+
+
+def test_eco_taps_meets_every_tap_position_alone():
+    config, lr, sr = gen_cases.ECO_CASE_BUILDERS["eco_taps"]()
+    instance = model.Model(config, lr.words, sr.words(), gen_cases.block_doppler_refs(), 2)
+    instance.run()
+    lr_map = instance.maps[0]
+    seen = set()
+    for line in lr_map.lines:
+        tap_line, _ = model.range_position(lr_map.config, line.line)
+        short = [line.partner["data"][tap] for tap in model.tap_lines(tap_line)]
+        for cell in range(model.CELLS_PER_LINE):
+            samples = model.cell_samples(lr_map.config, cell, short)
+            hits = [(k, column) for column in range(2) for k in range(4)
+                    if samples[column][k] == model.FULL_SCALE]
+            if len(hits) == 1:
+                seen.add(hits[0])
+    assert seen == {(k, column) for k in range(4) for column in range(2)}
 
 
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
