@@ -130,7 +130,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # Global routing, with repair, antenna repair and the channel report
 GROUTE_INPUTS := $(RESULTS)/4_cts.odb \
-  $(addprefix $(PROJECT_DIR)/flow/,setup.tcl global_route.tcl global_route_done.tcl channel_report.tcl detail_place.tcl eco_members.tcl)
+  $(addprefix $(PROJECT_DIR)/flow/,setup.tcl global_route.tcl route_settings.tcl global_route_done.tcl channel_report.tcl detail_place.tcl eco_members.tcl)
 
 $(SUMS)/groute.sum: $(RESULTS)/4_cts.odb FORCE
 	$(call checksum,$(GROUTE_INPUTS),,Global routing)
@@ -155,7 +155,7 @@ droute: $(RESULTS)/5_2_route_drt.odb
 
 # Post-route repair of timing, slew and antennas (route_eco.tcl), then filler cells
 ROUTE_ECO_INPUTS := $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_1_grt.sdc \
-  $(addprefix $(PROJECT_DIR)/flow/,route_eco.tcl setup.tcl global_route.tcl detail_place.tcl eco_members.tcl)
+  $(addprefix $(PROJECT_DIR)/flow/,route_eco.tcl setup.tcl route_settings.tcl detail_place.tcl eco_members.tcl)
 
 $(SUMS)/route_eco.sum: $(RESULTS)/5_2_route_drt.odb FORCE
 	$(call checksum,$(ROUTE_ECO_INPUTS),,Detailed routing)
@@ -246,6 +246,19 @@ model:
 bench:
 	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
+# The clip guard revision's sources: the frozen RTL and bench with the patches in eco/
+ECO_SOURCES := $(PROJECT_DIR)/build/eco/src
+
+.PHONY: eco-sources
+eco-sources:
+	rm -rf $(ECO_SOURCES)
+	cd $(PROJECT_DIR) && bash eco/apply.sh $(ECO_SOURCES)
+
+# The same checks on the clip guard revision
+.PHONY: bench-eco
+bench-eco: eco-sources
+	cd $(PROJECT_DIR) && signoff run signoff/rmf_eco.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-bench-eco
+
 # Line and branch coverage of the bench
 .PHONY: coverage
 coverage:
@@ -263,7 +276,7 @@ unit:
 
 # The test command of CI
 .PHONY: ci
-ci: model bench ci-flow early four-state
+ci: model bench bench-eco ci-flow early four-state
 
 # Scan shift through every chain of the placed (later the routed) database
 SCAN_DATABASE ?= $(RESULTS)/3_6_place_repair_timing.odb
