@@ -10,6 +10,10 @@ each row says, without easing a requirement, and *Plan of the range-Doppler
 map fuser* describes the result. Rows R18 to R22 come from a second reading of
 the same kind, and R23 refines the fix of R4 as the specification settled it.
 R24 comes from a failing run rather than a reading, and changes the fix of R8.
+Rows R25 to R32 come from the first whole sign-off run of the frozen design
+(run 11), one for each class of miss, R33 from a replay case written after
+RTL freeze, and E1 to E5 from a reading of the clip
+guard ECO plan against the requirements and the RTL where it attaches.
 
 The last column names the run that covers each row. Directed bench runs are
 named by their ``+test`` argument, and replays of the reference model's cases
@@ -211,7 +215,7 @@ the README, not here.
        without reset, loaded before the request rises. The read word is held
        in ``clk_core`` registers without reset, loaded only by an access. An
        abandoned access is performed as requested or not at all.
-     - ``+test=resets``, and the register unit bench (``tests/unit/front``) for the 15-cycle hold-off after a core reset
+     - ``+test=resets``, with the 15-cycle hold-off after a core reset
    * - R22
      - With RANGE_START 0 the first line of a map taps lines -1 to 2, and at
        p = 254 with 256 short-range lines the taps are 253 to 256. The plan
@@ -242,3 +246,122 @@ the README, not here.
        halos are 32 um, and a placed database is held to 41.6%. The band's
        routing room, which the halos do not change, stays the limit (run 10).
      - floorplan check on the placed and the final database, runs 09 and 10
+   * - R25
+     - The met4 band straps end on the SRAM pin faces, and one met3 stub in
+       channel N3 runs under both straps. Run 11 ended with 34 router
+       markers, 8 supply shorts, an LVS short and 29 DRC markers there.
+     - serious
+     - Straps end at the halo edge. Each macro face takes stubs only from the
+       nearer rail's strap, so no stub meets the other rail's via stacks. The
+       floorplan step checks the grid against every SRAM pin's access and
+       stops on a fault (206 faults on run 11's database, none on the new
+       grid).
+     - ``flow/pdn_check.tcl`` in the floorplan step; routing, lvs and drc of
+       run 12
+   * - R26
+     - The flow adds antenna diodes at global routing after its slew repair,
+       so long nets carry diodes unbuffered: 1,240 slew misses, one 715 fF
+       net and the worst setup path (-0.966 ns, 3.76 ns of it on that net),
+       and 196 antenna nets after routing.
+     - serious
+     - Wires over 500 um are buffered after the clock tree. The diodes go in
+       with a 20% ratio margin, and slew and timing repair run again after
+       them. What is left after detailed routing goes to the routed repair
+       stage.
+     - electrical, antenna and slack of run 12
+   * - R27
+     - A clock leaf takes read-capture registers on both sides of a macro row
+       (up to 1.3 mm), so 252 clock pins see 854 ps at tt against 150 ps.
+     - serious
+     - Long leaves are split by region, each group away from the leaf buffer
+       driven by a copy of it from the same net.
+     - clocks of run 12
+   * - R28
+     - Seven ``u_lr_input`` port registers are clocked 0.52 ns before the
+       mean arrival of 5.57 ns, against 0.5 ns.
+     - moderate
+     - Port registers are held within 0.2 ns of the mean at the tree.
+     - clocks of run 12
+   * - R29
+     - The clock insertion delay is 5.57 ns at ss, close to half the period,
+       which costs OCV on every unshared branch, costs power, and must be
+       matched by the chip for the FFT engine.
+     - moderate
+     - The latency is reported by segment at each corner (``make
+       clock-latency``). In run 11 the trunk from the west pin to the clock
+       gates is 4.45 ns of the mean 5.84 ns, over 12 cells on average, and
+       includes the balance buffers in front of the early gates. The
+       integration notes give the figure to match.
+     - run 12 record
+   * - R30
+     - Hold repair at global routing stops on one scan path in the gather,
+       which misses hold by 0.071 ns at tt after routing.
+     - moderate
+     - A repair stage on the routed database (``flow/route_eco.tcl``) fixes
+       the last slew, capacitance, setup and hold misses and antenna nets,
+       with the old cells locked and only the touched nets routed again.
+     - slack of run 12
+   * - R31
+     - ``scan_in[7]`` and ``scan_out[1]`` meet a scan flop with no buffer,
+       because the chains are stitched after the flow buffers the ports.
+     - moderate
+     - The stitch script buffers every scan port at its pin.
+     - electrical of run 12
+   * - R32
+     - Hold and repair buffers fill the ECO site to 41.2% after placement,
+       against 35 +- 5.
+     - moderate
+     - The members' padding is set before every legalization, global
+       routing and the routed repair included.
+     - floorplan check on the final database of run 12
+   * - R33
+     - The specification had a pause delay the words of the 1,045 cells
+       taken before it, while the last stages of the output path run on their
+       own, so with more than 1,043 cells of a map in flight the two oldest
+       words leave a cycle early for each paused cycle (replay
+       ``pause_deep``, found after RTL freeze).
+     - minor
+     - The specification and the model give 1,043 cells. A pause is a
+       protocol error that sets PAUSE, and the words keep their order, so
+       the RTL stays frozen.
+     - replay ``pause_deep``
+   * - E1
+     - CLIP as a sticky RW1C bit blames map N for clipping in map N+1, since
+       about 1,040 cells of map N+1 pass the compare before map N's last word
+       leaves, and a clear can erase events between read and write.
+     - serious
+     - Clip events are collected per map at the gather output into one flag
+       for each map in flight (two at most). A map's flag is copied into a
+       read-only CLIP when its last word leaves with ``out_tuser``.
+     - ECO bench: a clipped cell only in map N+1 of a back-to-back pair, and a
+       pause that holds a clipped cell
+   * - E2
+     - "Nearest leaf, nearest chain" can put the new flops on a write-strobe
+       gate or the gather's ``advance`` gate, which loses sets or clears and
+       breaks equivalence, or on chain 7, which is ``clk_reg``.
+     - serious
+     - Each new flop takes a leaf of the clock that the resynthesized netlist
+       gives it (ungated ``clk_core`` for the flags) and the nearest
+       ``clk_core`` chain, away from its end.
+     - equiv and rtl of the ECO revision; scan shift on the ECO database
+   * - E3
+     - The ECO site is held only up to routing, while the routed repair adds
+       hold and repair cells, and the open hold path sits in the gather.
+     - serious
+     - The site keeps its padding through every base stage, the routed repair
+       included. Only the clip guard ECO releases it.
+     - floorplan check on both final databases
+   * - E4
+     - Only the ECO revision is handed off, while the base ships until the
+       saturation policy is approved.
+     - serious
+     - Both revisions are signed off, and ``make views`` writes a view set
+       for each, with the base marked as shipping.
+     - ``make signoff`` and ``make views`` from a clean checkout
+   * - E5
+     - A new flop at a chain's end meets a scan port unbuffered, as
+       ``scan_in[7]`` and ``scan_out[1]`` did in run 11.
+     - moderate
+     - Scan ports are buffered when the chains are stitched (R31), and ECO
+       flops join away from chain ends.
+     - electrical of both revisions

@@ -84,9 +84,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_done.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
-# The flow's own antenna repair comes after its slew repair, so global_route_done.tcl runs
-# its own, ahead of a second slew and timing repair
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Detailed routing
 # The band has about as many horizontal tracks as its nets need (met1 and met3 only, see

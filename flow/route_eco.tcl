@@ -8,7 +8,7 @@ load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 # Padding, the layer reserves and the flow's false path, as at global routing
-source $::env(PROJECT_DIR)/flow/global_route.tcl
+source $::env(PROJECT_DIR)/flow/route_settings.tcl
 
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/route_eco.rpt w]

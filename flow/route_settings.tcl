@@ -1,4 +1,4 @@
-# Before global routing
+# Routing settings: padding, layer reserves and the flow's false path
 
 # conb_1 padding, and the ECO site members' padding that keeps repair buffers out of the site
 source $::env(PROJECT_DIR)/flow/detail_place.tcl
