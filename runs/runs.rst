@@ -138,7 +138,19 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - 47 router violations; sign-off 34 markers, 8 shorts, 29 DRC
      - as run 10
      - as run 10
+   * - 12
+     - commit 01a57d7 (RTL of 83f6c19), closure fixes
+     - global route and repair (stopped in detailed routing)
+     - +0.229 (repair margin 0.2)
+     - not judged
+     - +0.038 (repair margin 0.05)
+     - 0
+     - not run
+     - 67,328 with 2,289 diodes and the taps
+     - not measured
+
 Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``03_placed.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
 ``06_global_route.rst``, ``07_detailed_route.rst``, ``08_global_route.rst``,
-``09_detailed_route.rst``, ``10_band_halos.rst`` and ``11_signoff.rst``.
+``09_detailed_route.rst``, ``10_band_halos.rst``, ``11_signoff.rst`` and
+``12_global_route.rst``.

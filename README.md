@@ -14,12 +14,17 @@ line-delay memories and the gain table.
 
 The design is not signed off. RTL freeze is declared at commit 83f6c19, the
 last change to `rtl/`, and the outline is frozen at 2,632.96 x 1,316.48 um
-(the plan's Outline section). The block is routed to GDS and has had a whole
-sign-off run (run 11 in [runs/](runs/runs.rst), recorded in
-`runs/signoff.csv`), which ended SIGNOFF OPEN: every check that failed is
-listed in `signoff/pending` with its figure and cause. The main miss is the
-detailed route, which still has violations, because the band between the two
-macro rows has about as many horizontal tracks as its nets need.
+(the plan's Outline section). The last whole sign-off run (run 11 in
+[runs/](runs/runs.rst), recorded in `runs/signoff.csv`) ended SIGNOFF OPEN,
+and every check that failed is listed in `signoff/pending` with its figure and
+cause. The flow now carries a fix for each class of those misses (the plan's
+section "Closure of the frozen design", review rows R25 to R33). Run 12, the
+first run with them, has reached global routing; its detailed route and
+sign-off have not been run, so the figures below are still run 11's.
+
+The clip guard ECO revision exists as patches in `eco/` with its own
+specification, model cases and bench, which pass in CI. Its database ECO and
+sign-off are not done yet.
 
 ## Targets and results
 
@@ -87,6 +92,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
 - `make model`: the model's self-tests and a check that `tests/cases/` equals a
   fresh generation;
 - `make bench`: `signoff run signoff/rmf.toml --only lock,design,bench,mutants,coverage`;
+- `make bench-eco`: the same on the clip guard revision
+  (`signoff/rmf_eco.toml`), whose sources `make eco-sources` writes into
+  `build/eco/src` from `rtl/`, `tb/` and the patches in `eco/`;
 - `make ci-flow`: synthesis, floorplan and placement, with the constraint,
   macro and supply checks in both modes, then `make check-floorplan`, which
   holds the placed design to the floorplan and scan targets;
@@ -104,7 +112,9 @@ floorplan check on the final database, the four-state check and the
 netlist, SPEF and the mode SDCs) into `build/flow/views`.
 
 Other targets: `make synth`, `floorplan`, `global_place`, `place`, `cts`,
-`groute`, `route`, `gds`, `picture`, `picture-final`, `coverage`, `unit` (the
+`groute`, `droute` (detailed routing alone), `route` (with the repair stage on
+the routed database, `flow/route_eco.tcl`), `gds`, `clock-latency` (clock
+latency by segment at each corner, after a sign-off run), `picture`, `picture-final`, `coverage`, `unit` (the
 unit benches), `scan-shift` and `doppler-refs`. Every result is rebuilt from
 the committed files, and `build/` holds all of it. A stage reruns when the
 content of its inputs changes.
@@ -114,38 +124,55 @@ is needed; sign-off's clock checks still apply.
 
 ## Open items
 
-Every check that fails is a row of `signoff/pending`, with its figure and
-cause. In short:
+Every check that failed in run 11 is a row of `signoff/pending`, with its
+figure and cause. The fixes below are in the flow, but no routed run has
+measured them yet.
 
-- The supply wiring meets the SRAM pins: the met4 band straps run onto the
-  macro faces and one met3 stub in channel N3 crosses both straps. That gives
-  the last router markers, the shorts, the LVS short and the DRC markers.
-- The antenna diodes that global-route repair adds come after the slew repair,
-  so some long nets carry their load unbuffered. That gives the slew and
-  capacitance misses and the worst setup path. The antenna repair after
-  routing is skipped in this pass.
-- Hold repair at global route stopped on one scan path in the gather.
-- The read-capture registers sit at the macro pins, away from their clock
-  leaves, so 252 clock pins see slow edges at tt.
-- Seven long-range input registers are clocked 0.52 ns before the mean.
-- `scan_in[7]` and `scan_out[1]` have no port buffer, since the chains are
-  stitched after the flow buffers the ports.
+- Supply wiring: the band straps now end at the halo edge and no stub runs
+  under the other rail's strap. `flow/pdn_check.tcl` stops the floorplan step
+  on such a fault (206 on run 11's database, none on run 12's grid).
+- Long nets: the antenna diodes are placed at a first global route, before
+  the flow's slew and timing repair, with a 20% ratio margin, and wires over
+  500 um are buffered after the clock tree. Run 12 placed 1,736 diodes and
+  438 jumpers there.
+- The post-route repair stage (`flow/route_eco.tcl`) has been tried only on
+  run 11's routed database. Its timing repair and antenna repair ran (38
+  cells, 378 diodes), but the detailed route of the touched nets then stopped
+  on non-orthogonal wires (DRT-1010) of nets that the stage did not touch.
+  The cause is not found, so `make route` may stop there.
+- Clock tree: long leaves are split by region and the port registers are
+  held within 0.2 ns of the mean arrival. The insertion delay (5.84 ns mean at
+  ss in run 11, 4.45 ns of it in the trunk from the west pin to the clock
+  gates, over 12 cells on average) is reported by segment but not yet
+  reduced.
 - The rtl check pairs the bits of the two-dimensional register arrays with the
   wrong partners, or finds a real difference there. Bench and gatesim pass on
   both netlists, and equiv passes, but the cause is not found yet.
-- The ECO site filled to 41.2% after repair (target 35 +- 5).
 - The band between the macro rows has about as many horizontal tracks (met1
   and met3 only) as its nets need, so the router needs all 30 iterations
   (run 09, run 11). A floorplan with more horizontal room needs a change of
   the plan and its review.
-- Mutant 94 (`write_rel` without reset in the line delay) survives: no
-  specified output shows it, since it only changes `out_tdata` while
-  `out_tvalid` is low.
+- Mutant 94 (`write_rel` without reset in the line delay) survives in both
+  revisions. The specification states what the output registers carry while
+  `out_tvalid` is low, and the bench checks it every cycle, but the mutant
+  changes only `out_tdata` of empty slots after a core reset, which comes
+  from old line-delay contents and is not specified.
+- The specification had a pause delay the words of 1,045 cells in flight,
+  and the RTL delays 1,043 (replay `pause_deep`, review row R33). The
+  specification and model now give 1,043, and the RTL is unchanged.
+- `+test=resets` checks the register port's 15-cycle hold-off after a core
+  reset (acknowledged 352 ns after `rst_core_n` rises). The plan does not say
+  from which edge the 15 cycles count, so the bench checks only the bound
+  that holds either way.
+- Gate-level simulation has not been run with the new per-cycle output
+  checks, and the unit benches (`tests/unit`) have not been brought to the
+  ECO revision (the gather, resampler, register and top-smoke benches need
+  its new ports and ID).
 - The signoff bench is built without assertions, so the line delay's port
   assertions run only in its unit bench (`tests/unit/back`).
-- The bench does not show the register port's 15-cycle hold-off after a core
-  reset; only the register unit bench (`tests/unit/front`) does.
 - `make scan-shift` checks chain lengths and data, not the order of the flops
   in a chain, and runs shift only, with the SRAMs as stubs.
-- The full `make signoff` from a clean checkout has not been run in one go:
-  run 11 ran its stages one at a time on the same scripts.
+- The clip guard's database ECO (`make eco`), its sign-off
+  (`signoff/rmf_eco.toml`), the view sets of both revisions and release 1.0
+  are not done.
+- The full `make signoff` from a clean checkout has not been run in one go.
