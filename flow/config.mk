@@ -32,6 +32,9 @@ export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_MEMORY_MAX_BITS = 4096
+# Register arrays become flip-flops before synthesis can widen them, so every flip-flop
+# keeps its element and bit name
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_names.tcl
 
 # Floorplan
 # The outline is derived in setup.tcl from the macro sizes
