@@ -63,7 +63,8 @@ $(KIT_DIR)/%.lef: $(SRAM_LEF_DIR)/%.lef
 	awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
 # Synthesis
-SYNTH_INPUTS := $(RTL_FILES) $(addprefix $(PROJECT_DIR)/constraints/,rmf_func.sdc rmf_flow.sdc) $(SRAM_LIBS) $(SRAM_LEFS)
+SYNTH_INPUTS := $(RTL_FILES) $(addprefix $(PROJECT_DIR)/constraints/,rmf_func.sdc rmf_flow.sdc) $(SRAM_LIBS) $(SRAM_LEFS) \
+  $(PROJECT_DIR)/flow/synth_names.tcl
 
 $(SUMS)/synth.sum: $(SRAM_LIBS) $(SRAM_LEFS) FORCE
 	$(call checksum,$(SYNTH_INPUTS),$(RTL_FILES),Synthesis)
@@ -155,12 +156,16 @@ droute: $(RESULTS)/5_2_route_drt.odb
 
 # Post-route repair of timing, slew and antennas (route_eco.tcl), then filler cells
 ROUTE_ECO_INPUTS := $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_1_grt.sdc \
-  $(addprefix $(PROJECT_DIR)/flow/,route_eco.tcl setup.tcl route_settings.tcl detail_place.tcl eco_members.tcl)
+  $(addprefix $(PROJECT_DIR)/flow/,route_eco.tcl route_eco_rcx.tcl setup.tcl route_settings.tcl detail_place.tcl eco_members.tcl)
 
 $(SUMS)/route_eco.sum: $(RESULTS)/5_2_route_drt.odb FORCE
 	$(call checksum,$(ROUTE_ECO_INPUTS),,Detailed routing)
 
 $(RESULTS)/5_route.odb: $(SUMS)/route_eco.sum
+	ODB=$(RESULTS)/5_2_route_drt.odb SPEF=$(RESULTS)/5_2_route_drt.spef \
+	  RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	  openroad -no_init -exit -threads $(THREADS) $(PROJECT_DIR)/flow/route_eco_rcx.tcl > $(LOGS)/5_2_route_eco_rcx.log 2>&1 \
+	  || { tail -5 $(LOGS)/5_2_route_eco_rcx.log; exit 1; }
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(PROJECT_DIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run
 	@cat $(REPORTS)/route_eco.rpt
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
@@ -313,18 +318,14 @@ views: $(RESULTS)/6_final.gds
 
 # Clock latency of clk_core by segment at each sign-off corner, on the sign-off parasitics
 KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-CORNER_LIBS_ss_100C_1v60 := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
-CORNER_LIBS_tt_025C_1v80 := $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
-CORNER_LIBS_ff_n40C_1v95 := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SIGNOFF_OUT ?= build/signoff
 
 .PHONY: clock-latency
 clock-latency: $(SRAM_LIBS)
 	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-	  case $$corner in ss*) libs="$(CORNER_LIBS_ss_100C_1v60)";; tt*) libs="$(CORNER_LIBS_tt_025C_1v80)";; *) libs="$(CORNER_LIBS_ff_n40C_1v95)";; esac; \
-	  CORNER=$$corner LIBS="$$libs $(SRAM_LIBS)" ODB=$(RESULTS)/6_final.odb \
+	  CORNER=$$corner LIBS="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" ODB=$(RESULTS)/6_final.odb \
 	    SPEF=$(PROJECT_DIR)/$(SIGNOFF_OUT)/parasitics/$$corner.spef SDC=$(PROJECT_DIR)/constraints/rmf_func.sdc \
-	    OUTPUT=$(REPORTS)/clock_latency_$$corner.rpt PROJECT_DIR=$(PROJECT_DIR) \
+	    OUTPUT=$(REPORTS)/clock_latency_$$corner.rpt PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) \
 	    openroad -no_init -exit $(PROJECT_DIR)/flow/clock_latency.tcl > $(LOGS)/clock_latency_$$corner.log 2>&1 \
 	    || { tail -5 $(LOGS)/clock_latency_$$corner.log; exit 1; }; \
 	  cat $(REPORTS)/clock_latency_$$corner.rpt; \
@@ -353,4 +354,5 @@ signoff: power-sources
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DATABASE=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory doppler-refs || status=1; \
+	$(MAKE) --no-print-directory clock-latency || status=1; \
 	exit $$status

@@ -12,7 +12,7 @@ the same kind, and R23 refines the fix of R4 as the specification settled it.
 R24 comes from a failing run rather than a reading, and changes the fix of R8.
 Rows R25 to R32 come from the first whole sign-off run of the frozen design
 (run 11), one for each class of miss, R33 from a replay case written after
-RTL freeze, and E1 to E5 from a reading of the clip
+RTL freeze, R34 from tracing the rtl check's misses, and E1 to E5 from a reading of the clip
 guard ECO plan against the requirements and the RTL where it attaches.
 
 The last column names the run that covers each row. Directed bench runs are
@@ -325,6 +325,18 @@ the README, not here.
        protocol error that sets PAUSE, and the words keep their order, so
        the RTL stays frozen.
      - replay ``pause_deep``
+   * - R34
+     - Synthesis widens small register arrays written as a whole into rows
+       (``u_cfar.rank_3`` by 4, ``u_resampler`` ``sample`` by 4,
+       ``partial_low`` and ``partial_high`` by 2), so a flip-flop named
+       ``rank_3[1][0]`` holds the RTL's ``rank_3[4][0]``. The rtl check then
+       pairs 253 registers with the wrong partners (run 11), though the
+       netlist is right.
+     - moderate
+     - The arrays are mapped to flip-flops before synthesis
+       (``flow/synth_names.tcl``), so every flip-flop keeps its element and
+       bit name.
+     - rtl on the synthesized netlist (pass); rtl of the next routed run
    * - E1
      - CLIP as a sticky RW1C bit blames map N for clipping in map N+1, since
        about 1,040 cells of map N+1 pass the compare before map N's last word

@@ -86,6 +86,29 @@ foreach far $far_pins {
 }
 utl::info FLW 983 "$sram_buffers SRAM clock pins buffered beside the macro"
 
+# Clock ports buffered at the pin
+# The tree's root buffer sits near the centre of its sinks, so the port drove about
+# 1.3 mm of wire to it, and with the constraints' buf_4 driving cell that wire was 1.0 ns
+# of the 5.9 ns insertion delay at ss (run 12). A clkbuf_16 beside each clock pin now
+# drives it.
+set core [$block getCoreArea]
+foreach port {clk_core clk_reg} {
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 10000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 5000)}]
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $loads \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name ${port}_pin_buffer -net_name ${port}_from_pin
+  utl::info FLW 984 "$port: [llength $loads] loads behind a clock buffer at the pin"
+}
+
 source $::env(PROJECT_DIR)/flow/clock_leaves.tcl
 
 # Port budgets against the built tree, then setup and hold repair

@@ -1,5 +1,5 @@
-# Clock latency of clk_core by segment, at one corner, on the final database
-# Reads the sign-off parasitics of that corner. Every register clock pin is traced back to
+# Clock latency of clk_core by segment, at one corner
+# Reads the sign-off parasitics of that corner, or estimates them on a placed database. Every register clock pin is traced back to
 # the port, and its arrival is split into the trunk (port to the clock gate, or to the
 # leaf buffer's input for ungated registers), the gate, the buffers below the gate, and the
 # leaf wire. The SRAM clock pins are listed apart.
@@ -8,12 +8,19 @@ foreach library $::env(LIBS) {
   read_liberty $library
 }
 read_db $::env(ODB)
-read_spef $::env(SPEF)
 set ::clock_tree_built 1
 foreach sdc $::env(SDC) {
   source $sdc
 }
 set_propagated_clock [all_clocks]
+
+# Sign-off parasitics, or placement estimates for a database before routing
+if {$::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 proc sta_pin {iterm} {

@@ -18,9 +18,10 @@ proc note {message} {
   utl::info FLW 961 $message
 }
 
-define_process_corner -ext_model_index 0 X
+# Parasitics extracted in a session of its own (route_eco_rcx.tcl), since extraction here
+# would reorder the wires that the router must read back
+read_spef $::env(RESULTS_DIR)/5_2_route_drt.spef
 proc timing_summary {label} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
   note "$label: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
@@ -54,6 +55,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# New and resized cells are free to move
+proc free_changed_cells {} {
+  upvar #0 block block masters masters
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {(![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName])
+        && [$inst getPlacementStatus] ne "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 # Nets on new, resized and moved cells lose their wires, to be routed again
 set touched [dict create]
 proc mark_changed_cells {} {
@@ -81,6 +94,7 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.08 -verbose
+free_changed_cells
 detailed_placement
 mark_changed_cells
 # The band runs close to full, so small overflows are left to the detailed router
@@ -116,6 +130,7 @@ if {$antenna_nets} {
   close $file
   global_route -start_incremental
   repair_antennas -iterations 1 -ratio_margin 10
+  free_changed_cells
   detailed_placement
   mark_changed_cells
   global_route -end_incremental -allow_congestion
@@ -136,24 +151,43 @@ foreach inst $locked {
 check_placement -verbose
 
 # Detailed routing of the touched nets
-# The router can stop on a pin without an access point (DRT-1231) on nets next to the
-# change. Their wires are removed too and the route is run once more.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  utl::warn FLW 962 "detailed route stopped: $message"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
-      dict set touched [$net getName] $net
+# The router can stop on a pin without an access point (DRT-1231) on a net beside the
+# change. That net's wire is removed too, from the pin named in the log, and the route
+# runs again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+set log_file $::env(LOG_DIR)/5_2_route_eco.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  if {$attempt == 4} {
+    utl::error FLW 963 "detailed route stopped $attempt times, last on: $message"
+  }
+  flush stdout
+  after 2000
+  set file [open $log_file]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+  close $file
+  set cleared 0
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      dict set touched [[$iterm getNet] getName] [$iterm getNet]
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+      incr cleared
     }
   }
-  detailed_route {*}$route_args
+  if {!$cleared} {
+    utl::error FLW 964 "detailed route stopped ($message), and no wire was left to clear"
+  }
+  utl::warn FLW 962 "detailed route stopped ($message): $cleared wires cleared, attempt [expr {$attempt + 1}]"
 }
 note "nets rerouted: [dict size $touched]"
 
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/route_eco_antennas.log]
 note "antenna nets after the repair: $antenna_nets"
 global_connect
-timing_summary "after the repair"
 close $report
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

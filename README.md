@@ -145,9 +145,15 @@ measured them yet.
   ss in run 11, 4.45 ns of it in the trunk from the west pin to the clock
   gates, over 12 cells on average) is reported by segment but not yet
   reduced.
-- The rtl check pairs the bits of the two-dimensional register arrays with the
-  wrong partners, or finds a real difference there. Bench and gatesim pass on
-  both netlists, and equiv passes, but the cause is not found yet.
+- The rtl check's 253 differing registers came from synthesis, which widened
+  small register arrays (`u_cfar.rank_3`, `u_resampler` `sample`,
+  `partial_low`, `partial_high`) into rows, so a flip-flop named `rank_3[1][0]`
+  held the RTL's `rank_3[4][0]`. Traced by hand and proved register by
+  register, the netlist was right. `flow/synth_names.tcl` now maps the arrays
+  to flip-flops before synthesis can widen them, and the rtl check passes on
+  a synthesized netlist with it (6,093 of 6,107 next states proved, the other
+  14 constant bits on random runs). It has not yet been run on a routed
+  database.
 - The band between the macro rows has about as many horizontal tracks (met1
   and met3 only) as its nets need, so the router needs all 30 iterations
   (run 09, run 11). A floorplan with more horizontal room needs a change of
