@@ -1,4 +1,5 @@
-# Nets along each channel between the macros, against its free vertical tracks
+# Nets along each channel between the macros, against its free vertical tracks, and the
+# band's horizontal use
 # A net counts where one of its route guides on met2 or met4 crosses the channel's middle.
 # Free tracks are the met2 and met4 tracks inside the channel, less those within 0.4 um of
 # a supply wire.
@@ -117,5 +118,70 @@ foreach channel $channels {
     [expr {100.0 * $nets / max($tracks, 1)}]]
   puts $report $line
   puts "channel $line"
+}
+close $report
+
+# Band between the rows: nets crossing north-south cuts on met1 and met3, against the
+# horizontal tracks of each layer between the rows
+set met1 [$tech findLayer met1]
+set met3 [$tech findLayer met3]
+set band_bottom 0
+set band_top [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMin] > $core_middle} {
+      set band_top [expr {min($band_top, [$box yMin])}]
+    } else {
+      set band_bottom [expr {max($band_bottom, [$box yMax])}]
+    }
+  }
+}
+set cuts {}
+for {set x [expr {[$core xMin] + round(130 * $dbu)}]} {$x < [$core xMax]} {incr x [expr {round(260 * $dbu)}]} {
+  lappend cuts $x
+}
+set crossing [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set seen {}
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    if {$layer ne $met1 && $layer ne $met3} {
+      continue
+    }
+    set box [$guide getBox]
+    if {[$box yMax] <= $band_bottom || [$box yMin] >= $band_top} {
+      continue
+    }
+    foreach x $cuts {
+      if {[$box xMin] < $x && [$box xMax] > $x} {
+        dict set seen "[$layer getName],$x" 1
+      }
+    }
+  }
+  foreach key [dict keys $seen] {
+    dict incr crossing $key
+  }
+}
+set report [open $::env(REPORTS_DIR)/channels.rpt a]
+foreach layer [list $met1 $met3] {
+  set tracks 0
+  foreach y [[$block findTrackGrid $layer] getGridY] {
+    if {$y > $band_bottom && $y < $band_top} {
+      incr tracks
+    }
+  }
+  set uses {}
+  foreach x $cuts {
+    set key "[$layer getName],$x"
+    lappend uses [expr {[dict exists $crossing $key] ? [dict get $crossing $key] : 0}]
+  }
+  set line [format "band %s: %d tracks between the rows, nets across each 260 um cut %s, at most %.0f%%" \
+    [$layer getName] $tracks [join $uses /] [expr {100.0 * [tcl::mathfunc::max {*}$uses] / max($tracks, 1)}]]
+  puts $report $line
+  puts $line
 }
 close $report
