@@ -161,7 +161,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route {*}$route_args} message]} {
     break
   }
-  if {$attempt == 4} {
+  if {$attempt == 10} {
     utl::error FLW 963 "detailed route stopped $attempt times, last on: $message"
   }
   flush stdout
