@@ -159,15 +159,23 @@ ROUTE_ECO_INPUTS := $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_1_grt.sdc \
   $(addprefix $(PROJECT_DIR)/flow/,route_eco.tcl route_eco_rcx.tcl setup.tcl route_settings.tcl detail_place.tcl eco_members.tcl)
 
 $(SUMS)/route_eco.sum: $(RESULTS)/5_2_route_drt.odb FORCE
-	$(call checksum,$(ROUTE_ECO_INPUTS),,Detailed routing)
+	$(call checksum,$(ROUTE_ECO_INPUTS),ROUTE_ECO=$(ROUTE_ECO),Detailed routing)
+
+# The repair stage is taken only with ROUTE_ECO=1 for now: on run 12 its detailed route of
+# the touched nets restarted from about 52,000 violations, as long as a full route.
+ROUTE_ECO ?= 0
 
 $(RESULTS)/5_route.odb: $(SUMS)/route_eco.sum
+ifeq ($(ROUTE_ECO),1)
 	ODB=$(RESULTS)/5_2_route_drt.odb SPEF=$(RESULTS)/5_2_route_drt.spef \
 	  RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
 	  openroad -no_init -exit -threads $(THREADS) $(PROJECT_DIR)/flow/route_eco_rcx.tcl > $(LOGS)/5_2_route_eco_rcx.log 2>&1 \
 	  || { tail -5 $(LOGS)/5_2_route_eco_rcx.log; exit 1; }
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(PROJECT_DIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run
 	@cat $(REPORTS)/route_eco.rpt
+else
+	cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb
+endif
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 .PHONY: route
@@ -295,41 +303,8 @@ scan-shift: $(SCAN_DATABASE)
 doppler-refs:
 	cd $(PROJECT_DIR) && tests/doppler_refs/run.sh 3 6 8
 
-# Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and the mode SDCs
-# Each corner's timing model is written in a session of its own, since with both corners
-# loaded the fast view takes the slow clock-to-output.
-VIEWS := $(FLOW_DIR)/views
-
-.PHONY: views
-views: $(RESULTS)/6_final.gds
-	for corner in slow fast; do \
-	  $(ORFS) CORNERS=$$corner do-generate_abstract && \
-	  mv $(RESULTS)/rmf_$$corner.lib $(RESULTS)/rmf_$$corner.view.lib || exit 1; \
-	done
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/rmf.gds
-	cp $(RESULTS)/rmf.lef $(VIEWS)/rmf.lef
-	cp $(RESULTS)/rmf_slow.view.lib $(VIEWS)/rmf_ss_100C_1v60.lib
-	cp $(RESULTS)/rmf_fast.view.lib $(VIEWS)/rmf_ff_n40C_1v95.lib
-	cp $(RESULTS)/6_final.v $(VIEWS)/rmf.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/rmf.spef
-	cp $(PROJECT_DIR)/constraints/rmf_func.sdc $(PROJECT_DIR)/constraints/rmf_shift.sdc $(VIEWS)/
-	ls -l $(VIEWS)
-
-# Clock latency of clk_core by segment at each sign-off corner, on the sign-off parasitics
-KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-SIGNOFF_OUT ?= build/signoff
-
-.PHONY: clock-latency
-clock-latency: $(SRAM_LIBS)
-	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-	  CORNER=$$corner LIBS="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" ODB=$(RESULTS)/6_final.odb \
-	    SPEF=$(PROJECT_DIR)/$(SIGNOFF_OUT)/parasitics/$$corner.spef SDC=$(PROJECT_DIR)/constraints/rmf_func.sdc \
-	    OUTPUT=$(REPORTS)/clock_latency_$$corner.rpt PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) \
-	    openroad -no_init -exit $(PROJECT_DIR)/flow/clock_latency.tcl > $(LOGS)/clock_latency_$$corner.log 2>&1 \
-	    || { tail -5 $(LOGS)/clock_latency_$$corner.log; exit 1; }; \
-	  cat $(REPORTS)/clock_latency_$$corner.rpt; \
-	done
+# Hand-off views of a routed revision (flow/views.mk)
+include $(PROJECT_DIR)/flow/views.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off: every result rebuilt to GDS, the command, then the project's own scripts

@@ -69,10 +69,34 @@ Clocks
 
 ``clk_core`` (80 MHz) and ``clk_reg`` (20 MHz) are asynchronous to each
 other. The ``clk_core`` tree is built inside the block and includes the SRAM
-clock pins. Its mean insertion delay at ss is 5.57 ns (run 11 in runs/), so a
-chip that times the block's ports against an ideal clock must add it. The
-port budgets in the SDCs are the specification's and hold for the clock at
-the block's port.
+clock pins. Its mean insertion delay at ss is 5.57 ns at the port registers
+(run 11 in runs/), so a chip that times the block's ports against an ideal
+clock must add it, and the FFT engine, which shares ``clk_core``, must be
+balanced against it. The port budgets in the SDCs are the specification's and
+hold for the clock at the block's port.
+
+``make clock-latency`` splits the latency of every ``clk_core`` register at
+each sign-off corner. On run 11's final database at ss, in ns:
+
+=============================  =======  =======  =======
+Segment                        Minimum  Mean     Maximum
+=============================  =======  =======  =======
+Trunk from the west pin         3.795    4.450    6.043
+Clock gate                      0.000    0.283    0.361
+Buffers below the gate          0.000    1.103    1.981
+Leaf wire                       0.000    0.009    0.560
+Register clock pin              5.293    5.844    6.663
+=============================  =======  =======  =======
+
+The trunk holds three parts. The port drove about 1.3 mm of wire to the
+tree's root near the centre of the block, which with the constraints' buf_4
+driving cell took about 1.0 ns. Three levels of clkbuf_16 then reach the
+clock gates (about 1.9 ns), and up to five clkbuf_2 in front of the early
+gates pad them to the late ones (0.9 ns on the resampler's gate). The
+registers behind the large gates then see four more levels of buffers. A
+clkbuf_16 now sits beside each clock pin, which takes about 0.37 ns off every
+register at ss on placement parasitics. The padding and the depth below the
+large gates remain.
 
 Modes
 -----

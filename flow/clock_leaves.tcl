@@ -84,6 +84,7 @@ foreach net [$block getNets] {
 # its registers keep the leaf's latency. Behind a clock gate it gets a buffer instead.
 set leaf_buffers 0
 set split_leaves 0
+set moved_leaves 0
 foreach leaf $leaves {
   lassign $leaf net driver sinks
   set xs {}
@@ -95,15 +96,30 @@ foreach leaf $leaves {
   }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
-  if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] < $leaf_span} {
-    continue
-  }
   set home [region_of {*}[pin_centre $driver]]
   set groups [dict create]
   foreach sink $sinks {
     dict lappend groups [region_of {*}[pin_centre $sink]] $sink
   }
+  set spread [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {$spread < $leaf_span && [dict keys $groups] eq [list $home]} {
+    continue
+  }
   set driver_inst [$driver getInst]
+
+  # A leaf whose sinks all sit in one other region keeps its buffer, moved to them
+  if {[dict size $groups] == 1} {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      lassign [pin_centre $sink] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $driver_inst setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    incr moved_leaves
+    continue
+  }
   set driver_master [$driver_inst getMaster]
   set copy [expr {[string match sky130_fd_sc_hd__clkbuf_* [$driver_master getName]] && [$driver_inst findITerm A] ne "NULL"}]
   set moved 0
@@ -145,7 +161,13 @@ foreach leaf $leaves {
   incr split_leaves $moved
 }
 global_connect
-utl::info FLW 991 "$split_leaves clock leaves split by region, $leaf_buffers leaf buffers"
+utl::info FLW 991 "$split_leaves clock leaves split by region, $leaf_buffers leaf buffers,\
+  $moved_leaves leaf buffers moved to their sinks"
+
+# The nets that feed the leaf buffers now reach across the macro rows, so long clock nets
+# are buffered as well (run 12 had 4.3 ns of slew at ss on one such leaf buffer's input)
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 500
 
 # Port registers at the mean arrival
 # Registers that a data port reaches directly are held to 0.5 ns of their clock's mean
@@ -223,7 +245,7 @@ foreach clock {clk_core clk_reg} {
   if {![llength $clock_pins]} {
     continue
   }
-  for {set round 0} {$round < 3} {incr round} {
+  for {set round 0} {$round < 10} {incr round} {
     set sum 0.0
     foreach pin $clock_pins {
       set sum [expr {$sum + [get_property $pin arrival_max_rise]}]

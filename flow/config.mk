@@ -77,8 +77,9 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock.tcl
 export RMF_SDC = $(PROJECT_DIR)/constraints/rmf_flow.sdc
 
 # Repair after the tree and at global routing aims past zero, since extraction and the
-# router's detours take some of the slack back
-export SETUP_SLACK_MARGIN = 0.2
+# router's detours take some of the slack back (0.53 ns from global route to sign-off in
+# run 12)
+export SETUP_SLACK_MARGIN = 0.4
 export HOLD_SLACK_MARGIN = 0.05
 
 # Global routing
@@ -91,11 +92,12 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # Detailed routing
 # The band has about as many horizontal tracks as its nets need (met1 and met3 only, see
 # runs/), so the router needs its later iterations: with 32 um halos and the band's met1
-# reserve it fell from 51,517 violations to 847 by the ninth. The antenna repair after
-# routing is skipped while the route still has violations, since each of its rounds
-# routes the whole block again.
+# reserve it fell from 51,517 violations to 847 by the ninth.
 export DETAILED_ROUTE_END_ITERATION = 30
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# One round of antenna repair after routing, in the router's own session (run 12 left 198
+# nets over the ratio although global routing had repaired them with a 20% margin)
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # Final report
 # IR drop is analysed at sign-off, fed at the chip's met5 crossings; the flow's own
