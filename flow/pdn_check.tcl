@@ -1,6 +1,6 @@
 # Supply wiring against the SRAM pins, run on the grid before anything is placed
 # Sourced at the end of pdn_stubs.tcl, and on its own with ODB set to any database. It
-# stops with an error when a VPWR or VGND shape on met3 or met4 lies in front of an SRAM
+# stops with an error when a VPWR or VGND shape or pin on met3 or met4 lies in front of an SRAM
 # signal pin (within the face's halo), when a met3 stub crosses the other rail's met4
 # strap, or when shapes of the two rails touch on one layer.
 
@@ -42,6 +42,18 @@ foreach net_name {VPWR VGND} {
         if {$layer in {met3 met4}} {
           add_shape $layer $net_name $x1 $y1 $x2 $y2 via
         }
+      }
+    }
+  }
+}
+
+# The supply pins on met4 too, which the router sees like the straps
+foreach net_name {VPWR VGND} {
+  foreach bpin [[$block findBTerm $net_name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer in {met3 met4}} {
+        add_shape $layer $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax] pin
       }
     }
   }

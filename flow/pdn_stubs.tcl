@@ -85,7 +85,49 @@ foreach net_name {VPWR VGND} {
     }
   }
 }
-utl::info FLW 914 "$cut_straps met4 straps cut back to the macro halos"
+
+# The block's supply pins are the met4 straps, so each pin shape is cut back the same way.
+# In run 12 and 13 the pins kept the whole strap, and the router met them at the SRAM faces.
+set cut_pins 0
+foreach net_name {VPWR VGND} {
+  set bterm [$block findBTerm $net_name]
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  foreach shape $shapes {
+    lassign $shape layer x1 y1 x2 y2
+    set original [list $y1 $y2]
+    if {$layer eq $met4} {
+      foreach keepout $keepouts {
+        lassign $keepout left right bottom top low high
+        if {$x2 <= $left || $x1 >= $right || $y2 <= $low || $y1 >= $high} {
+          continue
+        }
+        set overlap [expr {round(0.5 * $dbu)}]
+        if {$y1 >= $top - $overlap} {
+          set y1 $high
+        } elseif {$y2 <= $bottom + $overlap} {
+          set y2 $low
+        } else {
+          utl::error FLW 918 "$net_name pin at x [expr {$x1 / double($dbu)}] runs over a macro"
+        }
+      }
+    }
+    if {[list $y1 $y2] ne $original} {
+      incr cut_pins
+    }
+    if {$y2 > $y1} {
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+      $bpin setPlacementStatus FIRM
+    }
+  }
+}
+utl::info FLW 914 "$cut_straps met4 straps and $cut_pins supply pin shapes cut back to the macro halos"
 
 # Stub pair centres, in the macro's own y from its LEF origin
 set stub_rows [dict create \
