@@ -140,17 +140,27 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - as run 10
    * - 12
      - commit 01a57d7 (RTL of 83f6c19), closure fixes
-     - global route and repair (stopped in detailed routing)
-     - +0.229 (repair margin 0.2)
-     - not judged
-     - +0.038 (repair margin 0.05)
+     - routed, signed off without the repair stage
+     - -0.300
+     - -0.732
+     - passes
      - 0
-     - not run
+     - 52 router markers, 24 shorts (supply pins)
      - 67,328 with 2,289 diodes and the taps
      - not measured
+   * - 13
+     - commit 4cfb821, clean checkout, arrays mapped before synthesis
+     - routed, signed off without the repair stage
+     - passes
+     - 0
+     - passes
+     - 0
+     - 61 router markers, 27 shorts (supply pins)
+     - 66,733 with the taps
+     - 46.5% of the area left by macros and halos
 
 Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``03_placed.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
 ``06_global_route.rst``, ``07_detailed_route.rst``, ``08_global_route.rst``,
-``09_detailed_route.rst``, ``10_band_halos.rst``, ``11_signoff.rst`` and
-``12_global_route.rst``.
+``09_detailed_route.rst``, ``10_band_halos.rst``, ``11_signoff.rst``,
+``12_routed.rst`` and ``13_signoff.rst``.

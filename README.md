@@ -10,17 +10,19 @@ per `clk_core` cycle (80 MHz), 1,046 cycles after its long-range cell arrived.
 The block is flat in sky130hd, with nine SRAM macros: four tile banks, four
 line-delay memories and the gain table.
 
-![Routed layout, run 11](runs/11_routed.png)
+![Routed layout, run 13](runs/13_routed.png)
 
 The design is not signed off. RTL freeze is declared at commit 83f6c19, the
 last change to `rtl/`, and the outline is frozen at 2,632.96 x 1,316.48 um
-(the plan's Outline section). The last whole sign-off run (run 11 in
-[runs/](runs/runs.rst), recorded in `runs/signoff.csv`) ended SIGNOFF OPEN,
-and every check that failed is listed in `signoff/pending` with its figure and
-cause. The flow now carries a fix for each class of those misses (the plan's
-section "Closure of the frozen design", review rows R25 to R33). Run 12, the
-first run with them, has reached global routing; its detailed route and
-sign-off have not been run, so the figures below are still run 11's.
+(the plan's Outline section). The flow now carries a fix for each class of
+run 11's misses (the plan's section "Closure of the frozen design", review
+rows R25 to R34). Run 13, `make signoff` in a clean checkout of commit
+4cfb821 (stopped before the routed repair stage and finished by hand, see
+[runs/](runs/runs.rst)), passes setup, hold, port skew, the rtl check and
+the scan port buffers, and still misses on routing, LVS and antennas, on some
+slew and clock-pin slew, and on the ECO site's density. Every miss is listed
+in `signoff/pending` with its figure and cause. Run 14, with the fix for its
+routing shorts, had not finished when this was written.
 
 The clip guard ECO revision exists as patches in `eco/` with its own
 specification, model cases and bench, which pass in CI. Its database ECO and
@@ -28,37 +30,37 @@ sign-off are not done yet.
 
 ## Targets and results
 
-Figures from the whole sign-off run of run 11 unless another run is named.
-Slack is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with 5% OCV
-and the specification's uncertainties, on parasitics extracted from the
-routed layout. The SRAMs have only a typical timing view, so paths through
-their pins are estimates.
+Figures from the sign-off run of run 13 (clean checkout of commit 4cfb821,
+see above) unless another run is named. Slack is at ss_100C_1v60 for setup
+and at every corner for hold, with 5% OCV and the specification's
+uncertainties, on parasitics extracted from the routed layout. The SRAMs
+have only a typical timing view, so paths through their pins are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core setup | 12.5 ns period, 0.4 ns uncertainty | -0.966 ns at ss on 1 of 13,205 endpoints (a diode-loaded net); shift mode +15.57 ns | run 11 |
-| Hold | 50 ps uncertainty, at every corner | -0.071 ns at tt, -0.066 ns at ff, 5 endpoints on one scan path | run 11 |
-| Port skew | port registers near the mean clock arrival | 0.522 ns against 0.5 ns (7 of 113 port registers) | run 11 |
-| Clock tree | | latency 5.57 ns at ss; clock-pin slew 854 ps at tt against 150 ps on 252 of 5,943 pins | run 11 |
-| Throughput | one cell per cycle | `bench_cycles_per_cell` 1.0 | run 11 |
-| Latency | constant, at most 1,048 cycles | 1,046 in every run, spread 0 | run 11 |
-| Size | about 36,000 cells | 56,673 cells after synthesis at `DOPPLER_REFS` 3, 65,443 placed; 502,834 um2 of cells | run 11 |
-| Utilization | 46% of the area left by macros and halos | 44.6% of 1,171,784 um2 (cells and taps, routed) | run 11 |
-| Outline | 2:1, long edges north and south | die 2,632.96 x 1,316.48 um (3,466,239 um2), frozen | run 11 |
-| Routing layers | met1 to met4 | no signal or supply shape on met5 | run 11 |
-| Detailed route | no violation | 34 router markers and 8 shorts, all where supply straps meet SRAM pin faces | run 11 |
-| DRC | none | 29 markers, all in the block's supply stubs and strap ends | run 11 |
-| LVS | clean | 1 short (VPWR, VGND and one SRAM address net) | run 11 |
-| Antennas | none | 196 nets over the ratio (repair after routing not yet run) | run 11 |
-| Slew and load | Liberty and SDC limits | 1,240 pins over 0.75 ns at ss, 1 over capacitance, 2 scan ports unbuffered | run 11 |
-| Static IR drop | 2% per rail, 6 mW per macro | 0.27% (4.9 mV), fed at the assumed met5 crossings | run 11 |
-| Power | | 129.6 mW on the sustained workload (83.3 mW in the macros) | run 11 |
-| Scan | full scan, seven clk_core chains and one clk_reg chain | 837/836/837/836/837/836/837 and 87 flops; `make scan-shift` passes every chain on the routed database | run 11 |
-| Equivalence | final netlist equal to the synthesized one | pass | run 11 |
-| Netlist against RTL | | 253 of 6,115 registers differ, all in two-dimensional register arrays; cause not found | run 11 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | run 11 |
-| Coverage | 90% of lines and branches | 99.1% and 97.4% | run 11 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 21 checks pass, 8 open | run 11 |
+| clk_core setup | 12.5 ns period, 0.4 ns uncertainty | +0.437 ns at ss | run 13 |
+| Hold | 50 ps uncertainty, at every corner | +0.001 ns | run 13 |
+| Port skew | port registers near the mean clock arrival | 0.323 ns against 0.5 ns | run 13 |
+| Clock tree | | mean arrival at the port registers 4.77 ns at ss (5.57 in run 11); clock-pin slew 518 ps at tt against 150 ps on 256 of 5,941 pins | run 13 |
+| Throughput | one cell per cycle | `bench_cycles_per_cell` 1.0 | run 13 |
+| Latency | constant, at most 1,048 cycles | 1,046 in every run, spread 0 | run 13 |
+| Size | about 36,000 cells | 56,413 cells after synthesis at `DOPPLER_REFS` 3, 66,733 routed with taps; 524,560 um2 of cells | run 13 |
+| Utilization | 46% of the area left by macros and halos | 46.5% of 1,171,784 um2 (cells and taps, routed) | run 13 |
+| Outline | 2:1, long edges north and south | die 2,632.96 x 1,316.48 um (3,466,239 um2), frozen | run 13 |
+| Routing layers | met1 to met4 | no signal or supply shape on met5 | run 13 |
+| Detailed route | no violation | 61 router markers, 27 shorts, at the SRAM faces against the supply pin shapes | run 13 |
+| DRC | none | 4 markers (m4.2) at the same places | run 13 |
+| LVS | clean | 2 shorts from the same cause | run 13 |
+| Antennas | none | 170 nets over the ratio | run 13 |
+| Slew and load | Liberty and SDC limits | 128 pins over 0.75 ns at ss, 1 SRAM output over its capacitance | run 13 |
+| Static IR drop | 2% per rail, 6 mW per macro | 0.41% (7.5 mV), fed at the assumed met5 crossings | run 13 |
+| Power | | 129.8 mW on the sustained workload | run 13 |
+| Scan | full scan, seven clk_core chains and one clk_reg chain | 836/837/836/836/836/837/836 and 87 flops; `make scan-shift` passes every chain on the routed database | run 13 |
+| Equivalence | final netlist equal to the synthesized one | pass | run 13 |
+| Netlist against RTL | | pass | run 13 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | run 13 |
+| Coverage | 90% of lines and branches | 99.1% and 97.7% | run 13 |
+| Sign-off | SIGNOFF PASS | not signed off: 21 checks pass; routing, lvs, drc, antenna, electrical and clock slew open | run 13 |
 
 Cell counts are far above the planned 36,000 because the mapping averages
 6.5 um2 a cell. `DOPPLER_REFS` is 3, the accepted value (3 to 8) that comes
@@ -108,8 +110,11 @@ the IR-drop feed points (`signoff/rmf_power.toml`, from
 project's own scripts: the scan shift simulation on the final database, the
 floorplan check on the final database, the four-state check and the
 `DOPPLER_REFS` 3, 6 and 8 bench. It takes about two hours and runs outside CI.
-`make views` writes the hand-off views (GDS, LEF, Liberty at each corner,
-netlist, SPEF and the mode SDCs) into `build/flow/views`.
+`make views` writes the hand-off views of a routed revision into
+`build/flow/views/$(VARIANT)`: GDS, abstract LEF, Liberty and SPEF at ss, tt
+and ff (each timing model in a session of its own), netlists with and
+without supplies, a standalone SDC for each mode, and the pin and scan
+tables.
 
 Other targets: `make synth`, `floorplan`, `global_place`, `place`, `cts`,
 `groute`, `droute` (detailed routing alone), `route` (with the repair stage on
@@ -124,40 +129,40 @@ is needed; sign-off's clock checks still apply.
 
 ## Open items
 
-Every check that failed in run 11 is a row of `signoff/pending`, with its
-figure and cause. The fixes below are in the flow, but no routed run has
-measured them yet.
+Every check that failed in run 13 is a row of `signoff/pending`, with its
+figure and cause. In short:
 
-- Supply wiring: the band straps now end at the halo edge and no stub runs
-  under the other rail's strap. `flow/pdn_check.tcl` stops the floorplan step
-  on such a fault (206 on run 11's database, none on run 12's grid).
-- Long nets: the antenna diodes are placed at a first global route, before
-  the flow's slew and timing repair, with a 20% ratio margin, and wires over
-  500 um are buffered after the clock tree. Run 12 placed 1,736 diodes and
-  438 jumpers there.
-- The post-route repair stage (`flow/route_eco.tcl`) has been tried only on
-  run 11's routed database. Its timing repair and antenna repair ran (38
-  cells, 378 diodes), but the detailed route of the touched nets then stopped
-  on non-orthogonal wires (DRT-1010) of nets that the stage did not touch.
-  The cause is not found, so `make route` may stop there.
-- Clock tree: long leaves are split by region and the port registers are
-  held within 0.2 ns of the mean arrival. The insertion delay (5.84 ns mean at
-  ss in run 11, 4.45 ns of it in the trunk from the west pin to the clock
-  gates, over 12 cells on average) is reported by segment but not yet
-  reduced.
-- The rtl check's 253 differing registers came from synthesis, which widened
-  small register arrays (`u_cfar.rank_3`, `u_resampler` `sample`,
-  `partial_low`, `partial_high`) into rows, so a flip-flop named `rank_3[1][0]`
-  held the RTL's `rank_3[4][0]`. Traced by hand and proved register by
-  register, the netlist was right. `flow/synth_names.tcl` now maps the arrays
-  to flip-flops before synthesis can widen them, and the rtl check passes on
-  a synthesized netlist with it (6,093 of 6,107 next states proved, the other
-  14 constant bits on random runs). It has not yet been run on a routed
-  database.
+- Routing, LVS and DRC: the block's met4 supply pin shapes still covered the
+  straps that the grid script cuts back at the SRAM faces, so the router met
+  them there (61 markers, 27 shorts, 2 LVS shorts, 4 DRC markers in run 13).
+  The pins are cut back with the straps from commit 0458fd7, and
+  `flow/pdn_check.tcl` now checks them too, but no run has routed it yet.
+- Antennas: 170 nets after routing in run 13. The diodes placed at a first
+  global route, before the flow's slew and timing repair, do not hold after
+  detailed routing. Run 14 adds one antenna round after routing.
+- Slew: 128 pins at ss in run 13 (1,240 in run 11), worst an SRAM address
+  pin at 1.15 ns, and one SRAM read output at 32.6 fF against 27.6 fF.
+- Clock-pin slew: 518 ps at tt on 256 pins. Leaf buffers in the band still
+  drive read-capture registers on the other side of a macro row when all of a
+  leaf's sinks sit there; from commit 41b80d2 such a buffer moves to its
+  sinks and long clock nets are buffered.
+- The ECO site is 44.2% dense on run 13's final database against 35 +- 5:
+  the members' padding does not keep repair buffers and antenna diodes out.
+- The routed repair stage (`flow/route_eco.tcl`, `make route ROUTE_ECO=1`)
+  works up to its detailed route, which on run 12 restarted from about 52,000
+  violations, as long as a full route, and met pins without access
+  (DRT-1231). It is left out of `make signoff` until that is understood.
+- The clock insertion delay is reported by segment (`make clock-latency`,
+  integration notes). The buffer at each clock pin took about 0.8 ns off
+  (4.77 ns at ss in run 13); the padding in front of early clock gates and
+  the depth below the large gates remain.
+- `make signoff` from a clean checkout has not run in one go to the end: run
+  13 was stopped before the routed repair stage and finished by hand, and run
+  14 had not finished when this was written.
 - The band between the macro rows has about as many horizontal tracks (met1
-  and met3 only) as its nets need, so the router needs all 30 iterations
-  (run 09, run 11). A floorplan with more horizontal room needs a change of
-  the plan and its review.
+  and met3 only) as its nets need, so the router needs all 30 iterations.
+  Global routing uses at most 54% of the band's met1 tracks and 83% of its
+  met3 tracks across any 260 um cut (run 12).
 - Mutant 94 (`write_rel` without reset in the line delay) survives in both
   revisions. The specification states what the output registers carry while
   `out_tvalid` is low, and the bench checks it every cycle, but the mutant
@@ -179,6 +184,6 @@ measured them yet.
 - `make scan-shift` checks chain lengths and data, not the order of the flops
   in a chain, and runs shift only, with the SRAMs as stubs.
 - The clip guard's database ECO (`make eco`), its sign-off
-  (`signoff/rmf_eco.toml`), the view sets of both revisions and release 1.0
-  are not done.
-- The full `make signoff` from a clean checkout has not been run in one go.
+  (`signoff/rmf_eco.toml`) and release 1.0 are not done. `make views` writes
+  the hand-off views of a routed revision (flow/views.mk) but has not been
+  run on the current flow's database.
