@@ -37,6 +37,7 @@ lassign $eco_box box_left box_bottom box_right box_top
 
 # Free stretches of each row in the box, between the taps
 set site [expr {round($site_width * $dbu)}]
+set tap_margin [expr {6 * $site}]
 set stretches {}
 set free_length 0
 foreach row [$block getRows] {
@@ -56,9 +57,11 @@ foreach row [$block getRows] {
   }
   foreach span [lsort -integer -index 0 $taken] {
     lassign $span taken_left taken_right
-    if {$taken_left > $left} {
-      lappend stretches [list [$row_box yMin] [$row getOrient] $left $taken_left]
-      incr free_length [expr {$taken_left - $left}]
+    # A few sites before each tap, so that a member that repair upsizes does not reach it
+    set stretch_right [expr {$taken_left - $tap_margin}]
+    if {$stretch_right > $left} {
+      lappend stretches [list [$row_box yMin] [$row getOrient] $left $stretch_right]
+      incr free_length [expr {$stretch_right - $left}]
     }
     set left [expr {max($left, $taken_right)}]
   }
