@@ -69,9 +69,9 @@ Clocks
 
 ``clk_core`` (80 MHz) and ``clk_reg`` (20 MHz) are asynchronous to each
 other. The ``clk_core`` tree is built inside the block and includes the SRAM
-clock pins. Its mean insertion delay at ss is 5.57 ns at the port registers
-(run 11 in runs/), so a chip that times the block's ports against an ideal
-clock must add it, and the FFT engine, which shares ``clk_core``, must be
+clock pins. Its mean insertion delay at the port registers is 4.77 ns at ss
+(run 13 in runs/, 5.57 ns in run 11), so a chip that times the block's ports
+against an ideal clock must add it, and the FFT engine, which shares ``clk_core``, must be
 balanced against it. The port budgets in the SDCs are the specification's and
 hold for the clock at the block's port.
 
@@ -94,9 +94,12 @@ driving cell took about 1.0 ns. Three levels of clkbuf_16 then reach the
 clock gates (about 1.9 ns), and up to five clkbuf_2 in front of the early
 gates pad them to the late ones (0.9 ns on the resampler's gate). The
 registers behind the large gates then see four more levels of buffers. A
-clkbuf_16 now sits beside each clock pin, which takes about 0.37 ns off every
-register at ss on placement parasitics. The padding and the depth below the
-large gates remain.
+clkbuf_16 now sits beside each clock pin. On placement parasitics it takes
+about 0.37 ns off every register at ss, and on the routed block of run 13 the
+port registers' mean arrival fell by 0.8 ns. The padding and the depth below
+the large gates remain. The arrival at tt and ff is reported by ``make
+clock-latency`` after each sign-off run; run 11's port registers arrived at
+3.06 ns at tt and 1.98 ns at ff.
 
 Modes
 -----
