@@ -251,13 +251,15 @@ the README, not here.
        channel N3 runs under both straps. Run 11 ended with 34 router
        markers, 8 supply shorts, an LVS short and 29 DRC markers there.
      - serious
-     - Straps end at the halo edge. Each macro face takes stubs only from the
-       nearer rail's strap, so no stub meets the other rail's via stacks. The
-       floorplan step checks the grid against every SRAM pin's access and
-       stops on a fault (206 faults on run 11's database, none on the new
-       grid).
+     - Straps end at the halo edge, and so do the block's met4 supply pin
+       shapes on them (runs 12 and 13 cut the straps but not the pins, and
+       kept about 60 markers there). Each macro face takes stubs only from
+       the nearer rail's strap, so no stub meets the other rail's via stacks.
+       The floorplan step checks the grid and the pins against every SRAM
+       pin's access and stops on a fault (206 faults on run 11's database, 94
+       on run 12's pins, none on the current grid).
      - ``flow/pdn_check.tcl`` in the floorplan step; routing, lvs and drc of
-       run 12
+       run 14
    * - R26
      - The flow adds antenna diodes at global routing after its slew repair,
        so long nets carry diodes unbuffered: 1,240 slew misses, one 715 fF
@@ -312,8 +314,12 @@ the README, not here.
        against 35 +- 5.
      - moderate
      - The members' padding is set before every legalization, global
-       routing and the routed repair included.
-     - floorplan check on the final database of run 12
+       routing and the routed repair included, and the members keep six
+       sites from the taps so that an upsized member stays in the site. The
+       site was still 44.2% dense on run 13's final database, so the padding
+       alone does not hold it (open).
+     - floorplan check on the placed database in CI, and on each final
+       database
    * - R33
      - The specification had a pause delay the words of the 1,045 cells
        taken before it, while the last stages of the output path run on their
