@@ -158,9 +158,19 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - 61 router markers, 27 shorts (supply pins)
      - 66,733 with the taps
      - 46.5% of the area left by macros and halos
+   * - 14
+     - commit 0458fd7, clean checkout, supply pins cut back
+     - detailed route, stopped at the end of the session
+     - +0.272 at global routing (repair margin 0.4)
+     - not judged
+     - +0.050 at global routing (repair margin 0.05)
+     - 0
+     - not finished (see record)
+     - 67,645 with the taps at global routing
+     - not measured
 
 Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``03_placed.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
 ``06_global_route.rst``, ``07_detailed_route.rst``, ``08_global_route.rst``,
 ``09_detailed_route.rst``, ``10_band_halos.rst``, ``11_signoff.rst``,
-``12_routed.rst`` and ``13_signoff.rst``.
+``12_routed.rst``, ``13_signoff.rst`` and ``14_detailed_route.rst``.

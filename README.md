@@ -22,7 +22,9 @@ rows R25 to R34). Run 13, `make signoff` in a clean checkout of commit
 the scan port buffers, and still misses on routing, LVS and antennas, on some
 slew and clock-pin slew, and on the ECO site's density. Every miss is listed
 in `signoff/pending` with its figure and cause. Run 14, with the fix for its
-routing shorts, had not finished when this was written.
+routing shorts, was still in detailed routing when this was written; its
+router report had no supply marker at the SRAM faces after five iterations,
+against 34 in run 13.
 
 The clip guard ECO revision exists as patches in `eco/` with its own
 specification, model cases and bench, which pass in CI. Its database ECO and
@@ -158,7 +160,11 @@ figure and cause. In short:
   the depth below the large gates remain.
 - `make signoff` from a clean checkout has not run in one go to the end: run
   13 was stopped before the routed repair stage and finished by hand, and run
-  14 had not finished when this was written.
+  14 had not finished when this was written. No run of this flow has been
+  recorded with `signoff run --record`; `runs/signoff.csv` holds run 11.
+- Moving leaf buffers to their sinks (run 14) made port registers early, and
+  their balancing raised the mean arrival at the tree to 5.74 ns at ss,
+  against 4.83 ns in run 13.
 - The band between the macro rows has about as many horizontal tracks (met1
   and met3 only) as its nets need, so the router needs all 30 iterations.
   Global routing uses at most 54% of the band's met1 tracks and 83% of its
