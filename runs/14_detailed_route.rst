@@ -41,3 +41,13 @@ Iterations 0 to 22 when the session stopped::
 At iteration 5 the router's report had no supply marker at the SRAM faces,
 against 34 in run 13 at the same iteration, so the supply pins were the cause
 of run 13's shorts there.
+
+The router's report after iteration 20 held 154 markers, 120 on met1 and 33
+on met2, none on met4, so what is left is the band's congestion rather than
+the supply wiring.
+
+Not run
+-------
+
+The rest of the detailed route, the antenna round after it, GDS, sign-off
+and the project's own scripts.
