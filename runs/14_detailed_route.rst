@@ -34,20 +34,25 @@ cuts is at most 56% of its met1 tracks and 75% of its met3 tracks.
 Detailed routing
 ----------------
 
-Iterations 0 to 22 when the session stopped::
+The first pass, iterations 0 to 30::
 
-    51,495  32,543  31,076  11,754  5,279  2,676  1,675  1,362  1,175  1,043  550  330  277  250  237  214  214  879  241  186  154  81  78
+    51,495  32,543  31,076  11,754  5,279  2,676  1,675  1,362  1,175  1,043  550  330  277  250  237  214  214  879  241  186  154  81  78  78  78  78  67  64  32  32  32
 
 At iteration 5 the router's report had no supply marker at the SRAM faces,
 against 34 in run 13 at the same iteration, so the supply pins were the cause
 of run 13's shorts there.
 
 The router's report after iteration 20 held 154 markers, 120 on met1 and 33
-on met2, none on met4, so what is left is the band's congestion rather than
-the supply wiring.
+on met2, none on met4, and the pass ended with 32 (28 shorts, 4 spacing),
+all on met1, against 52 in run 12 and 61 in run 13. What is left is the
+band's congestion rather than the supply wiring.
+
+The antenna round after routing then found 159 nets over the ratio and
+added 235 diodes, and the router's second pass started again from about
+4,500 violations. It was still running at the stop.
 
 Not run
 -------
 
-The rest of the detailed route, the antenna round after it, GDS, sign-off
-and the project's own scripts.
+The end of the router's second pass, GDS, sign-off and the project's own
+scripts.

@@ -165,7 +165,7 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - not judged
      - +0.050 at global routing (repair margin 0.05)
      - 0
-     - not finished (see record)
+     - 32 router markers on met1 after 30 iterations; second pass after the antenna round not finished
      - 67,645 with the taps at global routing
      - not measured
 
