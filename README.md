@@ -22,9 +22,9 @@ rows R25 to R34). Run 13, `make signoff` in a clean checkout of commit
 the scan port buffers, and still misses on routing, LVS and antennas, on some
 slew and clock-pin slew, and on the ECO site's density. Every miss is listed
 in `signoff/pending` with its figure and cause. Run 14, with the fix for its
-routing shorts, was still in detailed routing when this was written; its
-router report had no supply marker at the SRAM faces after five iterations,
-against 34 in run 13.
+routing shorts, was still in detailed routing when this was written. Its
+first router pass ended with 32 markers, all on met1 in the band (61 in run
+13), and none at the SRAM faces.
 
 The clip guard ECO revision exists as patches in `eco/` with its own
 specification, model cases and bench, which pass in CI. Its database ECO and
@@ -141,7 +141,8 @@ figure and cause. In short:
   `flow/pdn_check.tcl` now checks them too, but no run has routed it yet.
 - Antennas: 170 nets after routing in run 13. The diodes placed at a first
   global route, before the flow's slew and timing repair, do not hold after
-  detailed routing. Run 14 adds one antenna round after routing.
+  detailed routing. Run 14's antenna round after routing found 159 nets and
+  added 235 diodes; the router's second pass had not finished.
 - Slew: 128 pins at ss in run 13 (1,240 in run 11), worst an SRAM address
   pin at 1.15 ns, and one SRAM read output at 32.6 fF against 27.6 fF.
 - Clock-pin slew: 518 ps at tt on 256 pins. Leaf buffers in the band still
