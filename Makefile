@@ -272,6 +272,27 @@ eco-sources:
 bench-eco: eco-sources
 	cd $(PROJECT_DIR) && signoff run signoff/rmf_eco.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-bench-eco
 
+# Clip guard ECO: the patched RTL synthesized with the base's settings, then flow/eco.tcl on
+# the base's final database
+ECO_RESULTS := $(FLOW_DIR)/results/sky130hd/rmf/eco
+BASE_RESULTS := $(FLOW_DIR)/results/sky130hd/rmf/base
+ECO_INPUTS := $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_synth.odb \
+  $(addprefix $(PROJECT_DIR)/flow/,eco.tcl eco_cones.tcl eco_hookup.tcl route_settings.tcl detail_place.tcl eco_members.tcl setup.tcl)
+
+.PHONY: eco
+eco: eco-sources
+	$(MAKE) --no-print-directory gds VARIANT=base
+	$(MAKE) --no-print-directory eco-layout VARIANT=eco RTL_FILES="$(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv))"
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_INPUTS)
+	$(ORFS) NUM_CORES=4 RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	@cat $(FLOW_DIR)/reports/sky130hd/rmf/eco/eco.rpt
+
+.PHONY: eco-layout
+eco-layout: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) do-6_report do-gds
+
 # Line and branch coverage of the bench
 .PHONY: coverage
 coverage:

@@ -1,0 +1,562 @@
+# Clip guard ECO on the routed base database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/6_final.odb ../base/6_final.sdc
+set_propagated_clock [all_clocks]
+source $::env(PROJECT_DIR)/flow/eco_cones.tcl
+source $::env(PROJECT_DIR)/flow/eco_hookup.tcl
+
+# Padding, the layer reserves and the flow's false path, as at global routing
+source $::env(PROJECT_DIR)/flow/route_settings.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set base_reports [file normalize $::env(REPORTS_DIR)/../base]
+set report [open $::env(REPORTS_DIR)/eco.rpt w]
+proc note {message} {
+  upvar #0 report report
+  puts $report $message
+  utl::info FLW 1020 $message
+}
+
+# ECO site
+# The base keeps the site's padding through every stage. Only this ECO releases it.
+set site_file [open $base_reports/eco_site.rpt]
+lassign [gets $site_file] label site_left site_bottom site_right site_top
+close $site_file
+set site_box [lmap value [list $site_left $site_bottom $site_right $site_top] {expr {round($value * $dbu)}}]
+foreach inst $eco_members {
+  set_placement_padding -instances [get_cells [$inst getName]] -left 0 -right 0
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] > [lindex $site_box 0] && [$box xMin] < [lindex $site_box 2] \
+    && [$box yMax] > [lindex $site_box 1] && [$box yMin] < [lindex $site_box 3]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Gather region: the gather's cells and every cell in the site
+proc in_site {inst} {
+  global site_box
+  lassign [inst_centre $inst] x y
+  return [expr {$x >= [lindex $site_box 0] && $x <= [lindex $site_box 2] \
+    && $y >= [lindex $site_box 1] && $y <= [lindex $site_box 3]}]
+}
+
+proc gather_slack {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set kind [cell_kind $inst]
+    if {$kind ni {register macro} || !([string match u_gather.* [$inst getName]] || [in_site $inst])} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} {
+        lappend pins {*}[get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  set worst 1e9
+  foreach path [find_timing_paths -to $pins -path_delay max -corner slow -sort_by_slack -group_path_count 1] {
+    set worst [expr {min($worst, [$path slack] * 1e9)}]
+  }
+  return $worst
+}
+
+# Cell area in the site, as the floorplan check measures it
+proc site_density {} {
+  global site_box dbu
+  lassign $site_box x1 y1 x2 y2
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [string match *__decap_* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set dx [expr {min($x2, [$box xMax]) - max($x1, [$box xMin])}]
+    set dy [expr {min($y2, [$box yMax]) - max($y1, [$box yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set area [expr {$area + double($dx) * $dy}]
+    }
+  }
+  return [expr {100.0 * $area / (double($x2 - $x1) * ($y2 - $y1))}]
+}
+set density_before [site_density]
+
+# Timing before, on the base's own extraction
+# Extraction reorders the wires in the database, and the detailed router then reads some
+# pin jogs as non-orthogonal wires (DRT-1010), so this session extracts only once the
+# routed result is written.
+read_spef $::env(RESULTS_DIR)/../base/6_final.spef
+set slack_before [gather_slack]
+
+# Cells and places before
+set places [dict create]
+foreach inst [$block getInsts] {
+  if {[cell_kind $inst] ne "physical"} {
+    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+}
+
+# Reference netlist: the ECO revision's own synthesis
+set reference_db [odb::dbDatabase_create]
+odb::read_db $reference_db $::env(RESULTS_DIR)/1_synth.odb
+set reference [[$reference_db getChip] getBlock]
+match_netlists $reference
+set new_registers {}
+foreach inst $reference_registers {
+  if {![info exists register_pair([$inst getName])]} {
+    lappend new_registers $inst
+  }
+}
+
+# Changed pins: those that simulation tells apart, and those that ABC cannot prove
+set pairs [endpoint_pairs $reference]
+set changed {}
+set proved {}
+foreach pair $pairs {
+  lassign $pair label reference_net base_net
+  if {[pin_differs $reference_net $base_net]} {
+    lappend changed $pair
+  } elseif {[net_key reference $reference_net] ne [net_key base $base_net]} {
+    lappend proved [list $label $reference_net $base_net ""]
+  }
+}
+file mkdir $::env(OBJECTS_DIR)/eco
+set outputs {}
+foreach item $proved {
+  lappend outputs [list "p[llength $outputs]" {*}[lrange $item 1 end]]
+}
+foreach name [failing_outputs $::env(OBJECTS_DIR)/eco $outputs] {
+  lappend changed [lindex $proved [string range $name 1 end]]
+}
+note "[llength $pairs] pins compared, [llength $proved] of them by ABC, [llength $changed] changed"
+foreach pair $changed {
+  note "  changed: [lindex $pair 0]"
+  if {![string match */* [lindex $pair 0]]} {
+    utl::error FLW 1021 "output port [lindex $pair 0] changed, which this ECO does not handle"
+  }
+}
+note "new registers: [llength $new_registers]"
+
+# Plan of the cones
+# Matches that only simulation found are proved by ABC before any edit, and a refuted
+# one is copied from the reference instead.
+array unset eco_forbidden
+while 1 {
+  array unset eco_plan
+  set eco_candidates {}
+  foreach pair $changed {
+    plan_cone [lindex $pair 1]
+  }
+  foreach inst $new_registers {
+    foreach pin [compared_pins $inst] {
+      plan_cone [pin_net $inst $pin]
+    }
+  }
+  set outputs {}
+  foreach net_name $eco_candidates {
+    lassign [base_net_of [lindex $eco_plan($net_name) 1]] base_net polarity
+    lappend outputs [list "c[llength $outputs]" $net_name $base_net $polarity]
+  }
+  set refuted [failing_outputs $::env(OBJECTS_DIR)/eco $outputs]
+  note "cone plan: [llength $eco_candidates] matches by simulation, [llength $refuted] refuted"
+  if {![llength $refuted]} {
+    break
+  }
+  foreach name $refuted {
+    set eco_forbidden([lindex $eco_candidates [string range $name 1 end]]) 1
+  }
+}
+
+# Antenna violations of the base, which this ECO leaves to the base's own repair
+proc antenna_nets {path} {
+  check_antennas -report_file $path
+  set nets {}
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      lappend nets $name
+    }
+  }
+  close $file
+  return $nets
+}
+set base_antennas [antenna_nets $::env(OBJECTS_DIR)/eco/antennas_base.log]
+
+# Edits
+remove_fillers
+global_route -start_incremental
+
+set eco_added {}
+set eco_removed {}
+set eco_touched [dict create]
+array unset eco_flops
+foreach inst $new_registers {
+  set name [$inst getName]
+  if {[numbered $name] || [$block findInst $name] ne "NULL"} {
+    set name "eco_flop_[llength [array names eco_flops]]"
+  }
+  set flop [odb::dbInst_create $block [scan_master [$inst getMaster]] $name]
+  lappend eco_added $flop
+  set eco_flops([$inst getName]) $flop
+  set register_pair([$inst getName]) $name
+  foreach pin {Q Q_N} {
+    set reference_net [pin_net $inst $pin]
+    if {$reference_net ne ""} {
+      [$flop findITerm $pin] connect [new_net $reference_net]
+    }
+  }
+}
+foreach inst $new_registers {
+  set flop $eco_flops([$inst getName])
+  foreach pin [compared_pins $inst] {
+    [$flop findITerm $pin] connect [copy_cone [pin_net $inst $pin]]
+  }
+}
+set old_nets {}
+foreach pair $changed {
+  lassign $pair label reference_net base_net
+  set pin [lindex [split $label /] end]
+  set inst_name [string range $label 0 end-[expr {[string length $pin] + 1}]]
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  lappend old_nets [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [copy_cone $reference_net]
+  dict set eco_touched [[$iterm getNet] getName] 1
+}
+foreach net $old_nets {
+  dict set eco_touched [$net getName] 1
+  sweep_net $net
+}
+set flops [lmap inst $new_registers {set eco_flops([$inst getName])}]
+note "cells added: [llength $eco_added] ([llength $flops] flops), removed: [llength $eco_removed]"
+
+# Placement
+# Each new cell starts at the mean place of its neighbours. The gather's new flops go
+# into the ECO site, and so do the gates whose targets then lie within 150 um of it.
+# The rest stay beside the logic that they join, mostly the register file. The
+# legalizer moves only the new cells.
+lassign $site_box box_left box_bottom box_right box_top
+proc into_site {inst point} {
+  global site_box
+  lassign $site_box box_left box_bottom box_right box_top
+  lassign $point x y
+  set x [expr {min(max($x, $box_left), $box_right - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max($y, $box_bottom), $box_top - [[$inst getMaster] getHeight])}]
+  return [list $x $y]
+}
+set centre [list [expr {($box_left + $box_right) / 2}] [expr {($box_bottom + $box_top) / 2}]]
+set targets [place_targets $eco_added]
+set fixed [dict create]
+foreach inst $flops {
+  if {[string match u_gather.* [$inst getName]]} {
+    set target [dict get $targets $inst]
+    dict set fixed $inst [into_site $inst [expr {[llength $target] ? $target : $centre}]]
+  }
+}
+set targets [place_targets $eco_added $fixed]
+set reach [expr {150 * $dbu}]
+set site_cells 0
+foreach inst $eco_added {
+  set target [dict get $targets $inst]
+  if {![llength $target]} {
+    set target $centre
+  }
+  lassign $target x y
+  if {[dict exists $fixed $inst] || ($inst ni $flops && $x > $box_left - $reach && $x < $box_right + $reach \
+    && $y > $box_bottom - $reach && $y < $box_top + $reach)} {
+    set target [into_site $inst $target]
+    incr site_cells
+  }
+  $inst setLocation {*}$target
+  $inst setPlacementStatus PLACED
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $eco_added} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name]} {
+    lassign [dict get $places $name] location orient master
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      incr moved
+    }
+  }
+}
+note "placement: [llength $eco_added] new cells, $site_cells of them aimed at the ECO site, $moved cells moved"
+nearest_copies $eco_added
+
+# Clock leaves
+# A new flop hangs on the leaf of its own clock, by key, whose nearest register is
+# nearest to it, so a flop on the free clk_core never lands behind a clock gate.
+set leaf_sets [dict create]
+foreach inst $new_registers {
+  set flop $eco_flops([$inst getName])
+  set clock_key [net_key reference [pin_net $inst CLK]]
+  if {![dict exists $leaf_sets $clock_key]} {
+    dict set leaf_sets $clock_key [clock_leaves $clock_key]
+  }
+  set leaf [nearest_leaf [dict get $leaf_sets $clock_key] [inst_centre $flop]]
+  if {$leaf eq ""} {
+    utl::error FLW 1022 "no leaf of $clock_key for [$flop getName]"
+  }
+  [$flop findITerm CLK] connect $leaf
+  dict set eco_touched [$leaf getName] 1
+  note "  [$flop getName]: clock leaf [$leaf getName] ($clock_key)"
+}
+
+# Scan chains
+set chains [read_chains $base_reports/scan_chains.rpt]
+foreach inst $new_registers {
+  set flop $eco_flops([$inst getName])
+  set domain [string range [net_key reference [pin_net $inst CLK]] 2 end]
+  lassign [stitch $chains $flop $domain] chains chain member previous
+  dict set eco_touched $previous 1
+  dict set eco_touched [[[$flop findITerm Q] getNet] getName] 1
+  dict set eco_touched [[[$flop findITerm SCE] getNet] getName] 1
+  note "  [$flop getName]: scan chain $chain, ahead of $member"
+}
+write_chains $::env(REPORTS_DIR)/scan_chains.rpt $chains
+file copy -force $base_reports/eco_site.rpt $::env(REPORTS_DIR)/eco_site.rpt
+
+# Nets to route again: every net on a new cell, and those that lost a pin
+global_connect
+foreach inst $eco_added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set eco_touched [$net getName] 1
+    }
+  }
+}
+set touched {}
+foreach name [dict keys $eco_touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    lappend touched $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+# The band runs close to full, so small overflows are left to the detailed router
+global_route -end_incremental -allow_congestion
+
+# Detailed routing
+# The router can stop on a pin without an access point (DRT-1231) on a net beside the
+# change. That net's wire is removed too, from the pin named in the log, and the route
+# runs again. The log is the one that the Makefile names for this step.
+proc route_touched {} {
+  global block touched
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    if {$attempt == 10} {
+      utl::error FLW 1026 "detailed route stopped $attempt times, last on: $message"
+    }
+    flush stdout
+    after 2000
+    set file [open $::env(LOG_DIR)/6_eco.log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    set cleared 0
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        lappend touched [$iterm getNet]
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        incr cleared
+      }
+    }
+    if {!$cleared} {
+      utl::error FLW 1027 "detailed route stopped ($message), and no wire was left to clear"
+    }
+    utl::warn FLW 1023 "detailed route stopped ($message): $cleared wires cleared, attempt [expr {$attempt + 1}]"
+  }
+}
+route_touched
+
+# Antenna repair of new violations only: a diode beside the first failing pin of each
+# net, legalized alone, and the net routed again. The violations seen were on long met3
+# runs, where one diode serves every gate on the run, so a net gets one diode a round.
+# Two rounds at most, then a last check.
+set diode_master ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+    set diode_master [$inst getMaster]
+    break
+  }
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set path $::env(OBJECTS_DIR)/eco/antennas_$round.log
+  set new_antennas {}
+  foreach name [antenna_nets $path] {
+    if {$name ni $base_antennas} {
+      lappend new_antennas $name
+    }
+  }
+  note "antenna check $round: [llength $new_antennas] nets with new violations"
+  if {![llength $new_antennas] || $round == 3 || $diode_master eq ""} {
+    break
+  }
+  set pins [dict create]
+  set net_name ""
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+      continue
+    }
+    if {$net_name in $new_antennas && [regexp {^ +Pin: +(\S+)} $line -> pin] && ![dict exists $pins $net_name]} {
+      dict set pins $net_name $pin
+    }
+  }
+  close $file
+  global_route -start_incremental
+  set diodes {}
+  dict for {net_name pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+      continue
+    }
+    set diode [new_cell $diode_master]
+    foreach iterm [$diode getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        $iterm connect $net
+      }
+    }
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    lappend diodes $diode
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  foreach net_name $new_antennas {
+    set net [$block findNet $net_name]
+    lappend touched $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  note "antenna round $round: [llength $diodes] diodes added"
+  route_touched
+}
+
+# Violations that name a touched net or a new cell; the rest are the base's
+set touched_names [lsort -unique [lmap net $touched {$net getName}]]
+set added_names [lmap inst $eco_added {$inst getName}]
+set violations 0
+set own_violations 0
+set drc_text ""
+if {[file exists $::env(REPORTS_DIR)/6_eco_drc.rpt]} {
+  set drc [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
+  set drc_text [read $drc]
+  close $drc
+}
+foreach line [split $drc_text \n] {
+  if {[string match "violation type*" $line]} {
+    incr violations
+  } elseif {[regexp {^\s*srcs:(.*)} $line -> sources]} {
+    foreach source $sources {
+      if {([string match net:* $source] && [string range $source 4 end] in $touched_names)
+        || ([string match inst:* $source] && [string range $source 5 end] in $added_names)} {
+        incr own_violations
+        break
+      }
+    }
+  }
+}
+note "nets rerouted: [llength $touched_names], routing violations: $own_violations on them, $violations in all"
+
+# Added and removed cells, by name, for the sign-off's frozen exceptions
+set cell_list [open $::env(REPORTS_DIR)/eco_cells.rpt w]
+foreach inst $eco_added {
+  puts $cell_list "added [$inst getName] [[$inst getMaster] getName] [format_um [expr {[lindex [$inst getLocation] 0] / double($dbu)}]] [format_um [expr {[lindex [$inst getLocation] 1] / double($dbu)}]]"
+}
+foreach name $eco_removed {
+  puts $cell_list "removed $name"
+}
+close $cell_list
+
+# Filler cells
+# The base's fillers are named by row and site, so refilling gives them back unchanged
+# wherever no cell was added or removed.
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+note "ECO site: [format %.1f $density_before]% dense before, [format %.1f [site_density]]% after"
+note "cells added: [llength $eco_added] in all, removed: [llength $eco_removed]"
+
+# Proof of the patched database against the reference at every compared pin
+read_drivers base $block
+foreach table {base_key base_value base_support gate_keys} {
+  array unset $table
+}
+set outputs {}
+foreach pair [endpoint_pairs $reference] {
+  lappend outputs [list "e[llength $outputs]" {*}[lrange $pair 1 2] ""]
+}
+set failing [failing_outputs $::env(OBJECTS_DIR)/eco $outputs]
+note "proof of the patched database: [llength $outputs] pins, [llength $failing] differ"
+if {[llength $failing]} {
+  utl::error FLW 1024 "the patched database differs from the reference at [llength $failing] pins"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Timing after, extracted once the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set slack_after [gather_slack]
+note "gather region worst setup slack at ss: [format %.3f $slack_before] ns before, [format %.3f $slack_after] ns after"
+set new_pins {}
+foreach flop $flops {
+  foreach pin {D DE} {
+    if {[$flop findITerm $pin] ne "NULL" && [[$flop findITerm $pin] getNet] ne "NULL"} {
+      lappend new_pins {*}[get_pins "[$flop getName]/$pin"]
+    }
+  }
+}
+foreach pair $changed {
+  lappend new_pins {*}[get_pins [lindex $pair 0]]
+}
+foreach {check corner} {max slow min slow min fast} {
+  set worst 1e9
+  foreach path [find_timing_paths -to $new_pins -path_delay $check -corner $corner -sort_by_slack -group_path_count 1] {
+    set worst [expr {min($worst, [$path slack] * 1e9)}]
+  }
+  note "new and changed pins, [expr {$check eq "max" ? "setup" : "hold"}] at $corner: [format %.3f $worst] ns"
+  if {$worst < 0} {
+    utl::warn FLW 1025 "the ECO's own pins miss [expr {$check eq "max" ? "setup" : "hold"}] at $corner by [format %.3f [expr {-$worst}]] ns"
+  }
+}
+
+close $report
