@@ -6,12 +6,17 @@ set_propagated_clock [all_clocks]
 source $::env(PROJECT_DIR)/flow/eco_cones.tcl
 source $::env(PROJECT_DIR)/flow/eco_hookup.tcl
 
-# Padding, the layer reserves and the flow's false path, as at global routing
+set base_reports [file normalize $::env(REPORTS_DIR)/../base]
+file mkdir $::env(REPORTS_DIR)
+file copy -force $base_reports/eco_site.rpt $::env(REPORTS_DIR)/eco_site.rpt
+
+# Padding, the layer reserves and the flow's false path, as at global routing. On a routed
+# database no cell is moved out of the ECO site.
+set ::eco_site_routed 1
 source $::env(PROJECT_DIR)/flow/route_settings.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set base_reports [file normalize $::env(REPORTS_DIR)/../base]
 set report [open $::env(REPORTS_DIR)/eco.rpt w]
 proc note {message} {
   upvar #0 report report
@@ -20,14 +25,11 @@ proc note {message} {
 }
 
 # ECO site
-# The base keeps the site's padding through every stage. Only this ECO releases it.
+# The base keeps the site's blockages through every stage. Only this ECO releases them.
 set site_file [open $base_reports/eco_site.rpt]
 lassign [gets $site_file] label site_left site_bottom site_right site_top
 close $site_file
 set site_box [lmap value [list $site_left $site_bottom $site_right $site_top] {expr {round($value * $dbu)}}]
-foreach inst $eco_members {
-  set_placement_padding -instances [get_cells [$inst getName]] -left 0 -right 0
-}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {[$box xMax] > [lindex $site_box 0] && [$box xMin] < [lindex $site_box 2] \
@@ -330,7 +332,6 @@ foreach inst $new_registers {
   note "  [$flop getName]: scan chain $chain, ahead of $member"
 }
 write_chains $::env(REPORTS_DIR)/scan_chains.rpt $chains
-file copy -force $base_reports/eco_site.rpt $::env(REPORTS_DIR)/eco_site.rpt
 
 # Nets to route again: every net on a new cell, and those that lost a pin
 global_connect

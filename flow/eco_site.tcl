@@ -2,9 +2,8 @@
 # The clipping guard adds its cells beside the gather's sample outputs and the combiner's
 # short-range select. Those cells are spread over a box at 35% density and held
 # there through global placement, while a placement blockage keeps other logic out. The
-# placer's regions do not serve here (the region diverged in global placement), and the
-# legalizer takes every cell under a blockage for one outside the rows, so before
-# detailed placement the blockage gives way to padding on the members.
+# placer's regions do not serve here (the region diverged in global placement). From
+# detailed placement on, detail_place.tcl blocks the free stretches between them.
 
 source $::env(PROJECT_DIR)/flow/setup.tcl
 

@@ -1,13 +1,15 @@
 # Post-route repair on the routed database
 # The last slew, capacitance, setup and hold misses and the antenna nets that detailed
 # routing leaves are fixed here, on extracted parasitics. Only new and resized cells may
-# move, and only the nets that they touch are routed again. The ECO site keeps its padding.
+# move, and only the nets that they touch are routed again. The ECO site keeps its blockages.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
-# Padding, the layer reserves and the flow's false path, as at global routing
+# Padding, the layer reserves and the flow's false path, as at global routing. On a routed
+# database no cell is moved out of the ECO site.
+set ::eco_site_routed 1
 source $::env(PROJECT_DIR)/flow/route_settings.tcl
 
 set block [ord::get_db_block]
@@ -36,15 +38,6 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
 }
 timing_summary "routed"
-
-# The members' padding can only hold if the placement already keeps it
-if {[catch {check_placement} message]} {
-  source $::env(PROJECT_DIR)/flow/eco_members.tcl
-  foreach inst $eco_members {
-    set_placement_padding -instances [get_cells [$inst getName]] -left 0 -right 0
-  }
-  note "ECO site: padding dropped, the placement already breaks it ($message)"
-}
 
 # Old cells stay locked, so only new and resized cells move
 set locked {}

@@ -1,6 +1,6 @@
 # Routing settings: padding, layer reserves and the flow's false path
 
-# conb_1 padding, and the ECO site members' padding that keeps repair buffers out of the site
+# conb_1 padding, and the ECO site's blockages that keep repair buffers and diodes out of it
 source $::env(PROJECT_DIR)/flow/detail_place.tcl
 
 # Capacity held back for the detailed router, set here and not at the floorplan so that
