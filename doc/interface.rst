@@ -155,11 +155,32 @@ map's flush. While ``out_tvalid`` is low the three outputs behave as follows:
 * Among the empty slots before a map's first word, ``out_tlast`` is high in
   those 1, 257, 513 and 769 slots before it (the last cells of the four lines
   that the window looks ahead), and low in the others.
-* ``out_tdata`` of an empty slot is not specified. It is computed from old
-  contents of the line delay and changes from slot to slot.
+* ``out_tdata`` of an empty slot is computed by the CFAR like a word's, from
+  cells that the line delay and the pipeline still hold from earlier lines. It
+  depends on that history and changes from slot to slot, so it is specified
+  only after a core reset (below).
 * A core reset clears ``out_tlast`` and ``out_tuser``. ``out_tdata`` keeps its
   value through the reset, and after power-up it is unknown until the first
   slot.
+
+After a core reset, the first eight slots carry the results that were in the
+CFAR pipeline when the reset began. From the ninth slot up to the next map's
+first word, the CFAR works on what the line delay held before the reset. The
+CUT and the Doppler references are the same cells in every one of these
+slots, so bits 15:0 keep one value. Every range reference is a cell that the
+line delay held, except the one at line ``c + 4``, which can be the fused
+power of a cell that never reached the line delay (one of the last twelve
+cells taken before the reset, or a cell of the new map). At most one of the
+``N`` references is therefore not a held cell. The rank and scale are those
+of the last map whose CUTs reached the CFAR before the reset.
+
+For example, take a map of eight lines of fused power ``V``, and after its
+flush a map of ``V`` that a core reset cuts in its fourth line, in which only
+the last twelve cells before the reset differ. Every cell in the line delay
+then has fused power ``V``. If both maps have a rank ``k`` between 2 and
+``N - 1``, ``x_k = V`` in every slot from the ninth to the first word,
+whatever the remaining reference is, so each of these slots carries the word
+of a CUT ``V`` with threshold ``(V * CFAR_SCALE + 128) >> 8``.
 
 A map shorter than five lines is a format error. Its words are delivered at
 the constant latency, but their values are not specified, and when another

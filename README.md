@@ -170,11 +170,15 @@ figure and cause. In short:
   and met3 only) as its nets need, so the router needs all 30 iterations.
   Global routing uses at most 54% of the band's met1 tracks and 83% of its
   met3 tracks across any 260 um cut (run 12).
-- Mutant 94 (`write_rel` without reset in the line delay) survives in both
-  revisions. The specification states what the output registers carry while
-  `out_tvalid` is low, and the bench checks it every cycle, but the mutant
-  changes only `out_tdata` of empty slots after a core reset, which comes
-  from old line-delay contents and is not specified.
+- Mutant 94 (`write_rel` without reset in the line delay) survived run 13 in
+  both revisions, since it changes only `out_tdata` of empty slots after a
+  core reset, which the specification left open. The specification now says
+  what those slots carry (Output word section), every run checks that their
+  CUT holds from the ninth slot on, and `+test=resets` checks the whole word
+  after a reset in a map's fourth line. The mutants check with
+  `--only lock,design,bench,mutants,coverage` now catches it in both
+  revisions (30 of 30, 20 of 20 in control); no full sign-off run has been
+  made since.
 - The specification had a pause delay the words of 1,045 cells in flight,
   and the RTL delays 1,043 (replay `pause_deep`, review row R33). The
   specification and model now give 1,043, and the RTL is unchanged.
