@@ -168,9 +168,20 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - 32 router markers on met1 after 30 iterations; second pass after the antenna round not finished
      - 67,645 with the taps at global routing
      - not measured
+   * - 15
+     - commit 7fb8ce3, clean checkout
+     - global routing, stopped by GRT-0232 after the flow's slew repair
+     - not judged
+     - not judged
+     - not judged
+     - 0 after the first route (42 extra iterations); too high after the repair
+     - not routed
+     - 66,285 with the taps at the repair
+     - not measured
 
 Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``03_placed.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
 ``06_global_route.rst``, ``07_detailed_route.rst``, ``08_global_route.rst``,
 ``09_detailed_route.rst``, ``10_band_halos.rst``, ``11_signoff.rst``,
-``12_routed.rst``, ``13_signoff.rst`` and ``14_detailed_route.rst``.
+``12_routed.rst``, ``13_signoff.rst``, ``14_detailed_route.rst`` and
+``15_global_route.rst``.
