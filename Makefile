@@ -234,6 +234,7 @@ FLOORPLAN_DATABASE ?= $(RESULTS)/3_6_place_repair_timing.odb
 .PHONY: check-floorplan
 check-floorplan: $(FLOORPLAN_DATABASE)
 	@ODB=$< CHAINS=$(REPORTS)/scan_chains.rpt ECO_SITE=$(REPORTS)/eco_site.rpt PROJECT_DIR=$(PROJECT_DIR) \
+	  ECO_SITE_RELEASED=$(if $(filter eco,$(VARIANT)),1,0) \
 	  openroad -no_init -exit $(PROJECT_DIR)/flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|check_floorplan)" $(LOGS)/check_floorplan.log; \
 	  grep -q "^check_floorplan: all items passed" $(LOGS)/check_floorplan.log && [ $$status -eq 0 ]
@@ -351,4 +352,16 @@ signoff: power-sources
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory doppler-refs || status=1; \
 	$(MAKE) --no-print-directory clock-latency || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+# The clip guard revision: the ECO on the base's final database, the command with the ECO's
+# own configuration, and the project's scripts on the ECO database
+.PHONY: signoff-eco
+signoff-eco: eco
+	@status=0; \
+	cd $(PROJECT_DIR) && signoff run signoff/rmf_eco.toml -j $(THREADS) --out build/signoff-eco || status=1; \
+	$(MAKE) --no-print-directory scan-shift VARIANT=eco SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan VARIANT=eco FLOORPLAN_DATABASE=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory four-state VARIANT=eco RTL_FILES="$(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv))" || status=1; \
 	exit $$status
