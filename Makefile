@@ -15,12 +15,20 @@ VARIANT ?= base
 THREADS := 8
 # Detailed routing is most of the run, so it gets more threads, pinned so that it repeats
 ROUTE_THREADS := 12
+# The clip guard revision (VARIANT=eco) is built from the patched copy that make eco-sources writes
+ECO_SOURCES := $(PROJECT_DIR)/build/eco/src
+ifeq ($(VARIANT),eco)
+RTL_FILES ?= $(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv))
+else
 RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+endif
 
 KIT_DIR := $(FLOW_DIR)/kit
 RESULTS := $(FLOW_DIR)/results/sky130hd/rmf/$(VARIANT)
 LOGS := $(FLOW_DIR)/logs/sky130hd/rmf/$(VARIANT)
 REPORTS := $(FLOW_DIR)/reports/sky130hd/rmf/$(VARIANT)
+ECO_RESULTS := $(FLOW_DIR)/results/sky130hd/rmf/eco
+BASE_RESULTS := $(FLOW_DIR)/results/sky130hd/rmf/base
 SUMS := $(FLOW_DIR)/sums/$(VARIANT)
 
 # One flow step at a time in a build folder, since the steps share its results
@@ -182,8 +190,15 @@ endif
 route: $(RESULTS)/5_route.odb
 
 # Metal fill, final report, netlist and GDS: 6_final.odb and 6_final.gds in $(RESULTS)
+# The clip guard revision's fill comes from flow/eco.tcl on the base's final database
+ifeq ($(VARIANT),eco)
+$(RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) do-6_report do-gds
+else
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+endif
 
 .PHONY: gds
 gds: $(RESULTS)/6_final.gds
@@ -261,8 +276,6 @@ bench:
 	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 # The clip guard revision's sources: the frozen RTL and bench with the patches in eco/
-ECO_SOURCES := $(PROJECT_DIR)/build/eco/src
-
 .PHONY: eco-sources
 eco-sources:
 	rm -rf $(ECO_SOURCES)
@@ -275,24 +288,20 @@ bench-eco: eco-sources
 
 # Clip guard ECO: the patched RTL synthesized with the base's settings, then flow/eco.tcl on
 # the base's final database
-ECO_RESULTS := $(FLOW_DIR)/results/sky130hd/rmf/eco
-BASE_RESULTS := $(FLOW_DIR)/results/sky130hd/rmf/base
 ECO_INPUTS := $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_synth.odb \
   $(addprefix $(PROJECT_DIR)/flow/,eco.tcl eco_cones.tcl eco_hookup.tcl route_settings.tcl detail_place.tcl eco_members.tcl setup.tcl)
 
 .PHONY: eco
 eco: eco-sources
 	$(MAKE) --no-print-directory gds VARIANT=base
-	$(MAKE) --no-print-directory eco-layout VARIANT=eco RTL_FILES="$(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv))"
+	$(MAKE) --no-print-directory eco-layout VARIANT=eco
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_INPUTS)
 	$(ORFS) NUM_CORES=4 RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	@cat $(FLOW_DIR)/reports/sky130hd/rmf/eco/eco.rpt
 
 .PHONY: eco-layout
-eco-layout: $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) do-6_report do-gds
+eco-layout: $(ECO_RESULTS)/6_final.gds
 
 # Line and branch coverage of the bench
 .PHONY: coverage
@@ -363,5 +372,5 @@ signoff-eco: eco
 	cd $(PROJECT_DIR) && signoff run signoff/rmf_eco.toml -j $(THREADS) --out build/signoff-eco || status=1; \
 	$(MAKE) --no-print-directory scan-shift VARIANT=eco SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan VARIANT=eco FLOORPLAN_DATABASE=$(ECO_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory four-state VARIANT=eco RTL_FILES="$(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv))" || status=1; \
+	$(MAKE) --no-print-directory four-state VARIANT=eco || status=1; \
 	exit $$status

@@ -2,81 +2,222 @@ Integration notes for the range-Doppler map fuser
 =================================================
 
 The fuser (``rmf``) is handed to the chip as one flat partition in sky130hd,
-2,632.96 x 1,316.48 um, with nine SRAM macros inside. These notes give what
-the chip needs to place, feed, clock and time it. What is seen at the ports
-and registers is specified in *Interface of the range-Doppler map fuser*, and
-how the block is built is in *Plan of the range-Doppler map fuser*.
+2,632.96 x 1,316.48 um with its origin at the south-west corner, and it holds
+nine SRAM macros. It takes the long-range map from the FFT engine on the west
+edge and the short-range map from the map DMA on the same edge, delivers one
+tested cell per ``clk_core`` cycle on the east edge, and is configured through
+the register port on the south edge. The block uses met1 to met4 and leaves
+met5 to the chip's power mesh. What is seen at the ports and registers is
+specified in *Interface of the range-Doppler map fuser*, and how the block is
+built is in *Plan of the range-Doppler map fuser*. The block is not signed off
+yet (see the last section).
 
-Status
-------
+Revisions
+---------
 
-The block is not signed off. The run records in runs/ and the table in the
-README give the state of each check, and signoff/pending lists every item
-that is not met, with its figure. Every figure that crosses an SRAM pin rests
-on the kit's typical-only SRAM timing view and is an estimate.
+The block is delivered in two revisions with the same pins, outline, macros,
+power grid and clock tree. The clip guard revision is a database ECO on the
+base's routed layout, so everything below about pins, power and clocks holds
+for both.
+
+==============  ==========  =================================  ====================  =========================
+Revision        ID          Difference                         Built by              Sign-off configuration
+==============  ==========  =================================  ====================  =========================
+Base            0x524D4601  The shipping revision. STATUS      ``make gds``          ``signoff/rmf.toml``
+                            bit 4 reads 0.
+Clip guard      0x524D4602  Drops a cell's short-range term    ``make eco``, on the  ``signoff/rmf_eco.toml``
+                            when one of its eight samples is   base's final
+                            clipped, and sets STATUS bit 4     database
+                            (CLIP) for each such map.
+==============  ==========  =================================  ====================  =========================
+
+Software tells the two apart by reading ID (address 0x0000), whose low byte is
+the revision: 0x01 for the base and 0x02 for the clip guard. The base
+revision ships. The clip guard revision is held back until the OEM approves
+the saturation policy, and both are delivered.
 
 Views
 -----
 
-``make views`` rebuilds the hand-off views from the committed files into
-``build/flow/views``:
+Each revision has its own view set. ``make views VARIANT=base`` writes the
+base's views into ``build/flow/views/base``, and ``make views VARIANT=eco``
+writes the clip guard's into ``build/flow/views/eco``, both from the
+revision's final database:
 
-=============================  ===============================================
-File                           Contents
-=============================  ===============================================
-``rmf.gds``                    layout, SRAM and cell GDS merged
-``rmf.lef``                    abstract, pins on met2 to met4, supply pins on met4
-``rmf_ss_100C_1v60.lib``       timing model at the slow corner
-``rmf_ff_n40C_1v95.lib``       timing model at the fast corner
-``rmf.v``                      final netlist
-``rmf.spef``                   parasitics extracted from the final layout
-``rmf_func.sdc``               functional mode constraints
-``rmf_shift.sdc``              scan shift constraints
-=============================  ===============================================
+=================================  ===========================================================
+File                               Contents
+=================================  ===========================================================
+``rmf.gds``                        Layout, with the SRAM and cell GDS merged.
+``rmf.lef``                        Abstract with every port and obstructions on met1 to met4.
+                                   Signal pins are on met2 and met3, supply pins on met4.
+``rmf.v``                          Final netlist without supplies.
+``rmf_pg.v``                       Final netlist with ``VPWR`` and ``VGND``.
+``rmf_ss_100C_1v60.lib``           Timing model at ss, 100 C, 1.60 V.
+``rmf_tt_025C_1v80.lib``           Timing model at tt, 25 C, 1.80 V.
+``rmf_ff_n40C_1v95.lib``           Timing model at ff, -40 C, 1.95 V.
+``rmf_ss_100C_1v60.spef``          Parasitics at ss, with the kit's maximum extraction rules.
+``rmf_tt_025C_1v80.spef``          Parasitics at tt, with the nominal rules.
+``rmf_ff_n40C_1v95.spef``          Parasitics at ff, with the minimum rules.
+``rmf_func.sdc``                   Functional constraints, standalone, with the port budgets
+                                   placed on the built clock tree at every corner.
+``rmf_shift.sdc``                  Scan shift constraints, written the same way.
+``rmf_pins.csv``                   Every port with its edge, centre, layer, clock and
+                                   functional budget, and the supply pins with their layer.
+``rmf_scan_chains.csv``            Each chain with its clock, ports and length.
+``rmf_scan_order.csv``             Each chain's flops in shift order, with their cells.
+=================================  ===========================================================
 
-Each timing model is written in a session with only its own corner loaded.
-The SRAMs inside have only a typical view, which the block's flow uses at
-every corner, so the models' paths through the macros are estimates too.
+Each timing model is written from the functional constraints in a session with
+only its own corner loaded, and each SPEF is extracted from the final layout
+with the kit's OpenRCX rules. The SRAMs have only a typical timing view, which
+the flow uses at every corner, so every path through a macro in the timing
+models is an estimate.
 
-Pins and placement
-------------------
+No view set has been built yet from a database of the current flow. For the
+clip guard revision, ``make views VARIANT=eco`` takes its final database
+from ``make eco``, which needs the base's final database first.
 
-The long-range and short-range inputs, ``clk_core`` and ``rst_core_n`` are
-on the west edge, the output stream on the east edge, and the register port,
-``reg_irq``, the scan ports, ``clk_reg`` and ``rst_reg_n`` on the south edge.
-The block abuts the FFT engine on the west, whose long-range output has 5.0
-ns of the 12.5 ns period outside the block. The north edge has no pins.
+Pins
+----
 
-Power
------
+The pins are placed at the floorplan by ``flow/pins.tcl``, which with the
+floorplan scripts has not changed since commit cd64086. The positions below
+are pin centres, read from the placed database of run 16 (``3_place.odb``, a
+clean checkout of commit 38669a6). ``rmf_pins.csv`` lists every bit. The bits
+of a bus run in ascending order from south to north on the west and east
+edges, and from west to east on the south edge. The north edge has no pins.
 
-The block's own grid stops at met4. Its supply pins are the met4 straps
-(``VPWR`` and ``VGND``): a pair of 1.6 um straps every 60 um over the logic,
-and a pair of 3.2 um straps in every channel between macros and in each edge
-halo. The chip's met5 mesh must run east to west over the block and drop onto
-these straps with via4 wherever a stripe crosses a strap of its own net.
+The budgets are those of the two SDCs, in ns. A maximum input delay is the
+time outside the block from the clock edge to the pin, and a maximum output
+delay the time the chip needs after the pin. Every minimum delay is 0 ns. The
+clock edge that a budget counts from is ``clk_core`` or ``clk_reg`` at the
+block's port registers (their mean arrival), not at the clock port (see
+clocks). The SDCs drive every input with ``sky130_fd_sc_hd__buf_4`` and load
+every output with 10 fF. In shift every port gets 10.0 ns, a quarter of the
+40 ns period.
 
-Sign-off's IR drop analysis assumes this mesh: met5 stripes of each net every
-180 um, ``VPWR`` and ``VGND`` interleaved 90 um apart, the first ``VPWR``
-stripe 45 um above the die's south edge, and one feed point at each crossing.
-``flow/power_sources.tcl`` writes those points into ``signoff/rmf_power.toml``.
-A coarser mesh gives a larger drop inside the block, and the block's own drop
-adds to the chip mesh's, so the chip must leave the block its share of the
-2% budget. Each macro is counted at 6 mW.
+West edge
+~~~~~~~~~
+
+Pins on met3 at x = 0, each 1.0 x 0.30 um. The long-range bits are 6.80 um
+apart and the short-range bits 3.40 um.
+
+==================  ===  ==================  ==========  ============  =====
+Port                Dir  y (um)              Clock       Func          Shift
+==================  ===  ==================  ==========  ============  =====
+``lr_tvalid``       in   491.30              clk_core    5.0           10.0
+``lr_tdata[15:0]``  in   498.10 to 600.10    clk_core    5.0           10.0
+``lr_tlast``        in   606.90              clk_core    5.0           10.0
+``lr_tuser``        in   613.70              clk_core    5.0           10.0
+``lr_tid[3:0]``     in   620.50 to 640.90    clk_core    5.0           10.0
+``rst_core_n``      in   654.50              clk_core    see resets
+``clk_core``        in   661.98              clock
+``sr_tvalid``       in   684.42              clk_core    6.2           10.0
+``sr_tready``       out  687.82              clk_core    6.2           10.0
+``sr_tdata[31:0]``  in   691.22 to 796.62    clk_core    6.2           10.0
+``sr_tlast``        in   800.02              clk_core    6.2           10.0
+``sr_tuser``        in   803.42              clk_core    6.2           10.0
+``sr_tid[3:0]``     in   806.82 to 817.02    clk_core    6.2           10.0
+==================  ===  ==================  ==========  ============  =====
+
+East edge
+~~~~~~~~~
+
+Pins on met3 at x = 2,632.96, each 1.0 x 0.30 um, 7.48 um apart.
+
+===================  ===  ==================  ==========  =====  =====
+Port                 Dir  y (um)              Clock       Func   Shift
+===================  ===  ==================  ==========  =====  =====
+``out_tvalid``       out  531.42              clk_core    5.6    10.0
+``out_tdata[31:0]``  out  538.90 to 770.78    clk_core    5.6    10.0
+``out_tlast``        out  778.26              clk_core    5.6    10.0
+``out_tuser``        out  785.74              clk_core    5.6    10.0
+===================  ===  ==================  ==========  =====  =====
+
+South edge
+~~~~~~~~~~
+
+Pins on met2 at y = 0, each 0.28 x 1.0 um, 1.38 um apart. They are grouped
+at the mouths of the channels under the south macro row (west halo SW,
+channels S1 to S4, east halo SE), because only those reach the band.
+
+=====================  ===  =====  ==================  ==========  ============  =====
+Port                   Dir  Mouth  x (um)              Clock       Func          Shift
+=====================  ===  =====  ==================  ==========  ============  =====
+``scan_in[6:0]``       in   SW     20.47 to 28.75      clk_core    3.125         10.0
+``scan_in[7]``         in   SW     30.13               clk_reg     12.5          10.0
+``scan_en``            in   SW     31.51               both        held at 0     10.0
+``scan_mode``          in   SW     32.89               both        held at 0     10.0
+``rst_reg_n``          in   S1     522.79              clk_reg     see resets
+``clk_reg``            in   S1     524.17              clock
+``reg_req``            in   S1     525.55              clk_reg     20.0          10.0
+``reg_we``             in   S1     526.93              clk_reg     20.0          10.0
+``reg_ack``            out  S1     528.31              clk_reg     20.0          10.0
+``reg_irq``            out  S1     529.69              clk_reg     20.0          10.0
+``reg_addr[14:0]``     in   S1     531.07 to 550.39    clk_reg     20.0          10.0
+``reg_addr[15]``       in   S2     1,042.59            clk_reg     20.0          10.0
+``reg_wdata[19:0]``    in   S2     1,043.97 to         clk_reg     20.0          10.0
+                                   1,070.19
+``reg_wdata[31:20]``   in   S3     1,562.39 to         clk_reg     20.0          10.0
+                                   1,577.57
+``reg_rdata[8:0]``     out  S3     1,578.95 to         clk_reg     20.0          10.0
+                                   1,589.99
+``reg_rdata[29:9]``    out  S4     2,082.19 to         clk_reg     20.0          10.0
+                                   2,109.79
+``reg_rdata[31:30]``   out  SE     2,599.69 to         clk_reg     20.0          10.0
+                                   2,601.07
+``scan_out[6:0]``      out  SE     2,602.45 to         clk_core    3.125         10.0
+                                   2,610.73
+``scan_out[7]``        out  SE     2,612.11            clk_reg     12.5          10.0
+=====================  ===  =====  ==================  ==========  ============  =====
+
+The functional budgets of the scan ports are a quarter of their clock's
+period, since those paths only matter in shift. In shift ``scan_en`` and
+``scan_mode`` are timed against both clocks.
 
 Clocks
 ------
 
-``clk_core`` (80 MHz) and ``clk_reg`` (20 MHz) are asynchronous to each
-other. The ``clk_core`` tree is built inside the block and includes the SRAM
-clock pins. Its mean insertion delay at the port registers is 4.77 ns at ss
-(run 13 in runs/, 5.57 ns in run 11), so a chip that times the block's ports
-against an ideal clock must add it, and the FFT engine, which shares ``clk_core``, must be
-balanced against it. The port budgets in the SDCs are the specification's and
-hold for the clock at the block's port.
+==============  ==========  ============  ==========  ===================================
+Port            Func        Shift         Edge        Drives
+==============  ==========  ============  ==========  ===================================
+``clk_core``    12.5 ns     40.0 ns       west        Every stream port, the datapath and
+                (80 MHz)    (25 MHz)                  the 18 SRAM clock pins.
+``clk_reg``     50.0 ns     40.0 ns       south       The register port's ``clk_reg``
+                (20 MHz)    (25 MHz)                  side and its synchronizers.
+==============  ==========  ============  ==========  ===================================
 
-``make clock-latency`` splits the latency of every ``clk_core`` register at
-each sign-off corner. On run 11's final database at ss, in ns:
+The uncertainty is 0.4 ns for setup and 0.05 ns for hold on both clocks in
+both modes, with 5% OCV (10% on the SRAMs, which have only a typical view).
+The two clocks are asynchronous. Every crossing between them is a two-flop
+synchronizer or a word held by the four-phase handshake, and the SDCs bound
+each such path to one ``clk_core`` period (12.5 ns in func, 40 ns in shift)
+without clock latency and check no hold between the clocks. The chip must
+treat the two clocks as asynchronous too.
+
+The ``clk_core`` tree is built inside the block and starts at a clock buffer
+beside the clock port. Its mean insertion delay at the port registers, at ss
+on the routed layout, was 4.77 ns in run 13 and 5.57 ns in run 11. Run 11 also
+gave 3.06 ns at tt and 1.98 ns at ff. Run 14 moved the leaf buffers of
+registers that sit across a macro row to their sinks, which raised the mean
+arrival to 5.74 ns at ss on placement parasitics (4.83 ns in run 13 at the
+same stage). No run of the current base has reached sign-off yet. After each
+sign-off run, ``make clock-latency`` reports the insertion delay at ss, tt and
+ff for the base that was just built, and those are the figures the chip must
+use.
+
+Because every port budget counts from the clock at the port registers, a chip
+that times the block against its clock port must add the insertion delay. The
+FFT engine shares ``clk_core`` and abuts the block, and its long-range output
+has 5.0 ns of the period. Its launching registers must therefore see
+``clk_core`` at the same time as the block's port registers at every corner.
+If they see it later, the difference comes off the 5.0 ns, and if they see
+it earlier, it comes off the hold margin, since the minimum input delay is 0.
+Sign-off holds the block's port registers near their mean arrival (0.323 ns
+against a limit of 0.5 ns in run 13).
+
+``make clock-latency`` also splits the latency of every ``clk_core`` register
+by segment. On run 11's final database at ss, in ns:
 
 =============================  =======  =======  =======
 Segment                        Minimum  Mean     Maximum
@@ -88,24 +229,136 @@ Leaf wire                       0.000    0.009    0.560
 Register clock pin              5.293    5.844    6.663
 =============================  =======  =======  =======
 
-The trunk holds three parts. The port drove about 1.3 mm of wire to the
-tree's root near the centre of the block, which with the constraints' buf_4
-driving cell took about 1.0 ns. Three levels of clkbuf_16 then reach the
-clock gates (about 1.9 ns), and up to five clkbuf_2 in front of the early
-gates pad them to the late ones (0.9 ns on the resampler's gate). The
-registers behind the large gates then see four more levels of buffers. A
-clkbuf_16 now sits beside each clock pin. On placement parasitics it takes
-about 0.37 ns off every register at ss, and on the routed block of run 13 the
-port registers' mean arrival fell by 0.8 ns. The padding and the depth below
-the large gates remain. The arrival at tt and ff is reported by ``make
-clock-latency`` after each sign-off run; run 11's port registers arrived at
-3.06 ns at tt and 1.98 ns at ff.
+In run 11 the port drove about 1.3 mm of wire to the tree's root near the
+centre of the block, which took about 1.0 ns with the buf_4 driving cell of
+the SDC. Three levels of clkbuf_16 then reach the clock gates (about 1.9 ns),
+and up to five clkbuf_2 in front of the early gates pad them to the late ones
+(0.9 ns on the resampler's gate). The registers behind the large gates see
+four more levels of buffers. The clkbuf_16 that now sits beside each clock
+port took the port registers' mean arrival down by 0.8 ns on the routed block
+of run 13. The padding and the depth below the large gates remain.
 
-Modes
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own domain, so the logic leaves reset on the
+second rising edge of its clock after the port rises. The minimum lengths are
+the specification's (*Interface of the range-Doppler map fuser*, section
+Resets), measured from the falling to the rising edge of the port. Either
+reset may be asserted alone, both may be asserted together, and either may
+come at any time.
+
+==============  ========================  ===============================================
+Reset           Minimum length            Asserted alone, it
+==============  ========================  ===============================================
+``rst_core_n``  16 ``clk_core`` cycles    clears the datapath, fill, flush, status,
+                (200 ns)                  configuration and the core side of the register
+                                          port. The memories keep their contents. A
+                                          pending register access waits and is performed
+                                          after the reset.
+``rst_reg_n``   4 ``clk_reg`` cycles      clears the ``clk_reg`` side of the register
+                (200 ns)                  port. An access in progress is abandoned, and
+                                          the core side returns to idle while the rest of
+                                          the block runs on.
+==============  ========================  ===============================================
+
+During a core reset and up to the second ``clk_core`` edge after it ends,
+``sr_tready`` and ``out_tvalid`` are low. The block then drops long-range
+cells up to and including the next one with ``lr_tuser`` high, and short-range
+beats until the next one with ``sr_tuser`` high. The first map that ends after
+a core reset, at start-up too, therefore gives no output after the reset. The
+core side then takes no register request for 15 ``clk_core`` cycles, so a
+request raised as the reset ends is acknowledged no earlier than 15
+``clk_core`` cycles plus one ``clk_reg`` cycle after ``rst_core_n`` rises.
+
+After a register reset, ``reg_ack`` stays low until the second ``clk_reg``
+edge and ``reg_irq`` until the fourth. The host must raise ``reg_req`` again
+for an access that the reset cut off.
+
+The SDCs start each reset at its port with 0 ns and bound the path to the
+synchronizers to 12.5 ns in func and 40 ns in shift, with no hold check.
+
+Modes and scan
+--------------
+
+=======  ===========  =============  ===========================================
+Mode     ``scan_en``  ``scan_mode``  Clocks
+=======  ===========  =============  ===========================================
+func     0            0              ``clk_core`` 80 MHz, ``clk_reg`` 20 MHz
+shift    1            1              both at 25 MHz
+=======  ===========  =============  ===========================================
+
+Every register is a scan flop. Chain ``n`` runs from ``scan_in[n]`` to
+``scan_out[n]``, and no chain crosses a clock domain. The lengths below are
+those of run 13, and run 16's placed database has the same ones. The clip
+guard ECO adds its 8 new flops to chains 3 and 4 (on run 11's database so
+far), so those chains are longer in that revision. ``rmf_scan_chains.csv``
+and ``rmf_scan_order.csv`` give each revision's own chains.
+
+=======  ==========  =====
+Chain    Clock       Flops
+=======  ==========  =====
+0        clk_core    836
+1        clk_core    837
+2        clk_core    836
+3        clk_core    836
+4        clk_core    836
+5        clk_core    837
+6        clk_core    836
+7        clk_reg     87
+=======  ==========  =====
+
+In ``scan_mode`` each reset synchronizer is bypassed by a mux, so the domain
+takes its reset straight from the port and shifting through the synchronizer
+flops never resets it. The tester must therefore hold ``rst_core_n`` and
+``rst_reg_n`` high while it shifts. While ``scan_en`` is high the clock gates
+are forced on through their test enable, and the chip selects of all nine
+SRAMs are held inactive, so a shift never reads or writes a macro. In run 13
+``make scan-shift`` shifted through all eight chains on the routed database
+(3,668 cycles at 40 ns).
+
+Power
 -----
 
-``func`` holds ``scan_en`` and ``scan_mode`` at 0. ``shift`` runs both clocks
-at 25 MHz with ``scan_en`` and ``scan_mode`` at 1. The scan chains (seven on
-``clk_core`` and one on ``clk_reg``) run from ``scan_in[7:0]`` to
-``scan_out[7:0]``, chain 7 being the ``clk_reg`` one. In ``scan_mode`` both
-resets come straight from their ports, so a shift never resets a domain.
+The block's own grid stops at met4, and its supply pins (``VPWR`` and
+``VGND``) are the met4 straps. In run 16's placed database each net has 124
+pin shapes: a 1.6 um strap every 60 um over the logic (``VGND`` from x =
+45.76 um, ``VPWR`` from x = 48.96 um), and a 3.2 um strap of each net in
+every channel and edge halo. The straps and their pin shapes stop at the
+macro halos, so no supply pin lies in front of an SRAM pin.
+
+The chip's met5 mesh must run east to west over the block and drop onto
+these straps with via4 wherever a stripe crosses a strap of its own net.
+Sign-off's IR-drop analysis assumes this mesh: met5 stripes of each net every
+180 um, ``VPWR`` and ``VGND`` interleaved 90 um apart, the first ``VPWR``
+stripe 45 um above the die's south edge, and one feed point at each crossing.
+``flow/power_sources.tcl`` writes those points into ``signoff/rmf_power.toml``.
+A coarser mesh gives a larger drop inside the block.
+
+=================================  =========================  ======
+Figure                             Value                      Run
+=================================  =========================  ======
+Power, sustained workload, tt      129.8 mW                   13
+Current per rail                   72.1 mA (129.8 mW /        13,
+                                   1.8 V, derived)            derived
+Static IR drop per rail            0.41% (7.5 mV) against     13
+                                   the 2% (36 mV) budget
+=================================  =========================  ======
+
+The block's drop adds to the chip mesh's, so the chip must leave the block
+its share of the 2% budget. Run 13's 7.5 mV holds only for the assumed mesh.
+
+For power and IR drop, the sign-off configuration adds the specification's
+assumption of 6 mW to each of the nine macros. The SRAM model's own power per
+macro has not been measured against that assumption. Run 11's power check put
+83.3 mW of its 129.6 mW in the macros, with the 6 mW added to each included.
+
+Open items
+----------
+
+The block is not signed off, and the clip guard revision has not been signed
+off either. ``signoff/pending`` lists every check that is not met, with its
+figure and cause, and the README gives the latest results and open items.
+Every figure that crosses an SRAM pin rests on the typical-only SRAM model
+and is an estimate.
