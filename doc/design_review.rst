@@ -12,8 +12,9 @@ the same kind, and R23 refines the fix of R4 as the specification settled it.
 R24 comes from a failing run rather than a reading, and changes the fix of R8.
 Rows R25 to R32 come from the first whole sign-off run of the frozen design
 (run 11), one for each class of miss, R33 from a replay case written after
-RTL freeze, R34 from tracing the rtl check's misses, and E1 to E5 from a reading of the clip
-guard ECO plan against the requirements and the RTL where it attaches.
+RTL freeze, R34 from tracing the rtl check's misses, R35 and R36 from runs 15
+and 16, and E1 to E5 from a reading of the clip guard ECO plan against the
+requirements and the RTL where it attaches.
 
 The last column names the run that covers each row. Directed bench runs are
 named by their ``+test`` argument, and replays of the reference model's cases
@@ -313,11 +314,14 @@ the README, not here.
      - Hold and repair buffers fill the ECO site to 41.2% after placement,
        against 35 +- 5.
      - moderate
-     - The members' padding is set before every legalization, global
-       routing and the routed repair included, and the members keep six
-       sites from the taps so that an upsized member stays in the site. The
-       site was still 44.2% dense on run 13's final database, so the padding
-       alone does not hold it (open).
+     - Padding on the members did not hold the site (44.2% on run 13's final
+       database), and the global placer itself leaves about 90 other cells
+       in the box. From the first detailed placement on, every free stretch
+       of a row in the site carries a placement blockage of its own, and
+       before routing any other cell found in the box is moved out across
+       the nearest edge ahead of each legalization. In run 16 that moved 99
+       cells at placement, 5 at the repair, 22 at the tree and 2 at global
+       routing.
      - floorplan check on the placed database in CI, and on each final
        database
    * - R33
@@ -343,6 +347,29 @@ the README, not here.
        (``flow/synth_names.tcl``), so every flip-flop keeps its element and
        bit name.
      - rtl on the synthesized netlist (pass); rtl of the next routed run
+   * - R35
+     - The first global route reaches zero overflow only after 42 to 49 of
+       its 50 extra iterations, and the flow's incremental routes after the
+       slew and timing repair may leave none. Run 15 stopped there
+       (GRT-0232) after a slew repair of 45 minutes.
+     - serious
+     - Open. Run 16, with the ECO site's blockages, passed the same step. The
+       margin comes from the same hot spots as R36.
+     - global routing of each run
+   * - R36
+     - The detailed router works for hours on one part of the band east of
+       the register file (x 2,000 to 2,200 um, y 700 to 900 um), where about
+       3,200 cells, a third of them nand2_1, sit at 60% density with 0.67
+       pins per um2. At the fifth iteration of run 16 it held 2,248 of the
+       4,644 violations, almost all met1 shorts between neighbouring cells'
+       nets, and from the seventh iteration the router ran about 16 minutes
+       an iteration on three cores.
+     - serious
+     - Under trial: one free site on the right of every nand2_1, nor2_1 and
+       inv_1 at each legalization, for met1 pin access (7% more cell area).
+       It is judged by the router's violations in that part of the band at
+       the fifth iteration.
+     - detailed routing of the trial run
    * - E1
      - CLIP as a sticky RW1C bit blames map N for clipping in map N+1, since
        about 1,040 cells of map N+1 pass the compare before map N's last word
@@ -366,8 +393,8 @@ the README, not here.
      - The ECO site is held only up to routing, while the routed repair adds
        hold and repair cells, and the open hold path sits in the gather.
      - serious
-     - The site keeps its padding through every base stage, the routed repair
-       included. Only the clip guard ECO releases it.
+     - The site keeps its blockages through every base stage, the routed
+       repair included. Only the clip guard ECO removes them.
      - floorplan check on both final databases
    * - E4
      - Only the ECO revision is handed off, while the base ships until the
