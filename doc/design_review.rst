@@ -365,11 +365,12 @@ the README, not here.
        nets, and from the seventh iteration the router ran about 16 minutes
        an iteration on three cores.
      - serious
-     - Under trial: one free site on the right of every nand2_1, nor2_1 and
-       inv_1 at each legalization, for met1 pin access (7% more cell area).
-       It is judged by the router's violations in that part of the band at
-       the fifth iteration.
-     - detailed routing of the trial run
+     - Open. Proposed: one free site on the right of every nand2_1, nor2_1
+       and inv_1 at each legalization, for met1 pin access (7% more cell
+       area), judged by the router's violations in that part of the band at
+       the fifth iteration. A trial run legalized with it, then was stopped
+       in global routing for time, so it is not judged.
+     - detailed routing of the next run
    * - E1
      - CLIP as a sticky RW1C bit blames map N for clipping in map N+1, since
        about 1,040 cells of map N+1 pass the compare before map N's last word
