@@ -178,10 +178,20 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - not routed
      - 66,285 with the taps at the repair
      - not measured
+   * - 16
+     - commit 38669a6, clean checkout, ECO site blockages
+     - detailed route, iteration 16 of the first pass at the end of the session
+     - +0.229 at global routing (repair margin 0.4)
+     - not judged
+     - +0.050 at global routing (repair margin 0.05)
+     - 0
+     - 911 router violations at iteration 16, half of them at one hot spot in the band
+     - 66,880 with the taps at global routing
+     - 47.3% of the area left by macros and halos at global routing
 
 Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``03_placed.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
 ``06_global_route.rst``, ``07_detailed_route.rst``, ``08_global_route.rst``,
 ``09_detailed_route.rst``, ``10_band_halos.rst``, ``11_signoff.rst``,
-``12_routed.rst``, ``13_signoff.rst``, ``14_detailed_route.rst`` and
-``15_global_route.rst``.
+``12_routed.rst``, ``13_signoff.rst``, ``14_detailed_route.rst``,
+``15_global_route.rst`` and ``16_detailed_route.rst``.

@@ -14,21 +14,29 @@ line-delay memories and the gain table.
 
 The design is not signed off. RTL freeze is declared at commit 83f6c19, the
 last change to `rtl/`, and the outline is frozen at 2,632.96 x 1,316.48 um
-(the plan's Outline section). The flow now carries a fix for each class of
-run 11's misses (the plan's section "Closure of the frozen design", review
-rows R25 to R34). Run 13, `make signoff` in a clean checkout of commit
-4cfb821 (stopped before the routed repair stage and finished by hand, see
-[runs/](runs/runs.rst)), passes setup, hold, port skew, the rtl check and
-the scan port buffers, and still misses on routing, LVS and antennas, on some
-slew and clock-pin slew, and on the ECO site's density. Every miss is listed
-in `signoff/pending` with its figure and cause. Run 14, with the fix for its
-routing shorts, was still in detailed routing when this was written. Its
-first router pass ended with 32 markers, all on met1 in the band (61 in run
-13), and none at the SRAM faces.
+(the plan's Outline section). The flow carries a fix for each class of run
+11's misses (the plan's section "Closure of the frozen design", review rows
+R25 to R34). The latest full figures are still run 13's, `make signoff` in a
+clean checkout of commit 4cfb821 (stopped before the routed repair stage and
+finished by hand, see [runs/](runs/runs.rst)): it passes setup, hold, port
+skew, the rtl check and the scan port buffers, and misses on routing, LVS
+and antennas, on some slew and clock-pin slew, and on the ECO site's
+density. Every miss is listed in `signoff/pending` with its figure and cause.
+
+Two clean-checkout runs followed. Run 15 (commit 7fb8ce3) stopped in global
+routing (GRT-0232 after the slew repair, review row R35). Run 16 (commit
+38669a6) keeps the ECO site clear with placement blockages, which held it at
+34.3% through global routing (44.2% on run 13's final database), and was in
+the router's first pass at iteration 16 (911 violations) when this was
+written. Its router spends most of its time on one part of the band east of
+the register file, where small gates crowd met1 (review row R36).
 
 The clip guard ECO revision exists as patches in `eco/` with its own
-specification, model cases and bench, which pass in CI. Its database ECO and
-sign-off are not done yet.
+specification, model cases and bench, which pass in CI. `make signoff` now
+builds and signs off both revisions, but it has not yet run to its end. The
+database ECO and the views have been run only on a trial database routed
+with four router iterations, as a test of the scripts (see the run 16
+record).
 
 ## Targets and results
 
@@ -111,12 +119,17 @@ the IR-drop feed points (`signoff/rmf_power.toml`, from
 `flow/power_sources.tcl`), runs `signoff run signoff/rmf.toml` and then the
 project's own scripts: the scan shift simulation on the final database, the
 floorplan check on the final database, the four-state check and the
-`DOPPLER_REFS` 3, 6 and 8 bench. It takes about two hours and runs outside CI.
+`DOPPLER_REFS` 3, 6 and 8 bench, and the clock latency report. It then
+builds the clip guard revision on the base's final database (`make eco`) and
+runs `signoff run signoff/rmf_eco.toml`, the scan shift, the floorplan check
+(with the ECO site reported, not judged) and the four-state check on it
+(`make signoff-eco`). It takes several hours and runs outside CI.
 `make views` writes the hand-off views of a routed revision into
 `build/flow/views/$(VARIANT)`: GDS, abstract LEF, Liberty and SPEF at ss, tt
 and ff (each timing model in a session of its own), netlists with and
 without supplies, a standalone SDC for each mode, and the pin and scan
-tables.
+tables. `make views VARIANT=eco` writes those of the clip guard revision
+from its ECO database.
 
 Other targets: `make synth`, `floorplan`, `global_place`, `place`, `cts`,
 `groute`, `droute` (detailed routing alone), `route` (with the repair stage on
@@ -149,8 +162,17 @@ figure and cause. In short:
   drive read-capture registers on the other side of a macro row when all of a
   leaf's sinks sit there; from commit 41b80d2 such a buffer moves to its
   sinks and long clock nets are buffered.
-- The ECO site is 44.2% dense on run 13's final database against 35 +- 5:
-  the members' padding does not keep repair buffers and antenna diodes out.
+- The ECO site was 44.2% dense on run 13's final database against 35 +- 5,
+  because the members' padding did not keep repair buffers and antenna
+  diodes out. From commit 38669a6 its free stretches carry placement
+  blockages, and run 16 held it at 34.3% through global routing; no final
+  database has it yet.
+- The router's first pass in run 16 spent most of its hours on one part of
+  the band east of the register file (x 2,000 to 2,200 um, y 700 to 900 um),
+  where about 3,200 small gates at 60% density crowd met1 (review row R36).
+  A fix (a free site beside each nand2_1, nor2_1 and inv_1) is proposed and
+  not yet judged. The first global route also clears its overflow only late
+  in its extra iterations, and run 15 stopped there (review row R35).
 - The routed repair stage (`flow/route_eco.tcl`, `make route ROUTE_ECO=1`)
   works up to its detailed route, which on run 12 restarted from about 52,000
   violations, as long as a full route, and met pins without access
@@ -160,8 +182,9 @@ figure and cause. In short:
   (4.77 ns at ss in run 13); the padding in front of early clock gates and
   the depth below the large gates remain.
 - `make signoff` from a clean checkout has not run in one go to the end: run
-  13 was stopped before the routed repair stage and finished by hand, and run
-  14 had not finished when this was written. No run of this flow has been
+  13 was stopped before the routed repair stage and finished by hand, run
+  14 had not finished when its session ended, run 15 stopped in global
+  routing and run 16 was in detailed routing when this was written. No run of this flow has been
   recorded with `signoff run --record`; `runs/signoff.csv` holds run 11.
 - Moving leaf buffers to their sinks (run 14) made port registers early, and
   their balancing raised the mean arrival at the tree to 5.74 ns at ss,
