@@ -7,6 +7,11 @@ over the free stretches between its members, in place of padding on them
 (review rows R32 and E3). The session ended in the router's first pass, so
 nothing after detailed routing is judged.
 
+.. image:: 16_global_route.png
+
+The globally routed database (cells only). The ECO site is the sparse box
+at the east end of the tile-bank section, under the gain table's west half.
+
 ECO site
 --------
 
