@@ -86,7 +86,8 @@ globally routed database was routed again in a separate build folder with
 the router stopped after four iterations (14,100 violations, the same
 sequence as above) and taken through fill, final report and GDS. That
 database is not a sign-off result, and nothing judged on it stands for the
-base. What the ECO and the views gave on it is in the clip guard ECO record.
+base. What the ECO and the views gave on it is in
+``16_clip_guard_trial.rst``.
 
 Not run
 -------

@@ -194,4 +194,5 @@ Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``06_global_route.rst``, ``07_detailed_route.rst``, ``08_global_route.rst``,
 ``09_detailed_route.rst``, ``10_band_halos.rst``, ``11_signoff.rst``,
 ``12_routed.rst``, ``13_signoff.rst``, ``14_detailed_route.rst``,
-``15_global_route.rst`` and ``16_detailed_route.rst``.
+``15_global_route.rst``, ``16_detailed_route.rst`` and
+``16_clip_guard_trial.rst``.

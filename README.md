@@ -217,15 +217,21 @@ figure and cause. In short:
   assertions run only in its unit bench (`tests/unit/back`).
 - `make scan-shift` checks chain lengths and data, not the order of the flops
   in a chain, and runs shift only, with the SRAMs as stubs.
-- The clip guard's database ECO (`make eco`, `flow/eco.tcl`) has run only on
-  run 11's routed database. There it proved the patched database equal to the
-  resynthesized netlist (9,041 pins), hung the 8 new flops on ungated
-  `clk_core` leaves, stitched them into chains 3 and 4 (scan shift passes),
-  moved and resized no cell, rerouted 354 nets without a router marker on
-  them, and left the gather region's worst setup slack at 1.102 ns at ss.
-  It added 175 cells against the limit of 150 (113 logic, 62 antenna
-  diodes), left 4 new antenna nets, and took the ECO site to 45.0%. It has
-  not run on the current flow's base. Its sign-off (`signoff/rmf_eco.toml`)
-  and release 1.0 are not done. `make views` writes
-  the hand-off views of a routed revision (flow/views.mk) but has not been
-  run on the current flow's database.
+- The clip guard's database ECO (`make eco`, `flow/eco.tcl`) has run to
+  its end only on run 11's routed database. There it proved the patched
+  database equal to the resynthesized netlist (9,041 pins), hung the 8 new
+  flops on ungated `clk_core` leaves, stitched them into chains 3 and 4
+  (scan shift passes), moved and resized no cell, rerouted 354 nets without
+  a router marker on them, and left the gather region's worst setup slack at
+  1.102 ns at ss. It added 175 cells against the limit of 150 (113 logic, 62
+  antenna diodes), left 4 new antenna nets, and took the ECO site to 45.0%.
+  On run 16's trial database (routed with four router iterations only) the
+  current flow added 131 logic cells, moved none, put the 8 flops on
+  ungated `clk_core` leaves and into chains 2 and 3, and then its router
+  started on every violation left in that base, so it was stopped
+  (`runs/16_clip_guard_trial.rst`). With 131 logic cells, at most 19
+  antenna diodes fit under the limit. The ECO's sign-off
+  (`signoff/rmf_eco.toml`) and release 1.0 are not done.
+- `make views` built all sixteen views from the same trial database, with
+  no machine path in the SDCs, LEF or Liberty. No view is committed and no
+  `[[rebuilt]]` entry exists yet, since no signed-off database exists.
