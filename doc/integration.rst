@@ -73,7 +73,8 @@ with the kit's OpenRCX rules. The SRAMs have only a typical timing view, which
 the flow uses at every corner, so every path through a macro in the timing
 models is an estimate.
 
-No view set has been built yet from a database of the current flow. For the
+No view set has been built yet from a signed-off database. The base's views
+were built once from a trial database (see the run 16 trial record in runs/). For the
 clip guard revision, ``make views VARIANT=eco`` takes its final database
 from ``make eco``, which needs the base's final database first.
 

@@ -905,8 +905,11 @@ fuser* (R25 to R32).
   specification.
 * Scan ports. Every ``scan_in`` and ``scan_out`` gets a buffer at its pin
   when the chains are stitched.
-* ECO site. The members' padding, which keeps repair buffers out of the
-  site, is set again before every legalization, the routed repair included.
+* ECO site. From the first detailed placement on, every free stretch of a
+  row in the site carries a placement blockage of its own, so no repair
+  buffer, clock buffer or diode is legalized there, and before routing any
+  other cell found in the box is moved out first. The blockages stay through
+  the routed repair, and only the clip guard ECO removes them.
 
 The band has about as many horizontal tracks as its nets need, so each routed
 run records the router's iterations and the band's global-route use. If the

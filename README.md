@@ -229,7 +229,7 @@ figure and cause. In short:
   current flow added 131 logic cells, moved none, put the 8 flops on
   ungated `clk_core` leaves and into chains 2 and 3, and then its router
   started on every violation left in that base, so it was stopped
-  (`runs/16_clip_guard_trial.rst`). With 131 logic cells, at most 19
+  (run 16 trial record in runs/). With 131 logic cells, at most 19
   antenna diodes fit under the limit. The ECO's sign-off
   (`signoff/rmf_eco.toml`) and release 1.0 are not done.
 - `make views` built all sixteen views from the same trial database, with
