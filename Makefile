@@ -318,6 +318,11 @@ four-state: $(RESULTS)/1_synth.odb
 unit:
 	cd $(PROJECT_DIR) && for bench in tests/unit/*/run.sh; do $$bench || exit 1; done
 
+# The same benches on the clip guard revision's sources, with their work files under $(ECO_SOURCES)/build
+.PHONY: unit-eco
+unit-eco: eco-sources
+	cd $(ECO_SOURCES) && for bench in tests/unit/*/run.sh; do $$bench || exit 1; done
+
 # The test command of CI
 .PHONY: ci
 ci: model bench bench-eco ci-flow early four-state

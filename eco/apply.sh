@@ -18,7 +18,7 @@ fi
 mkdir -p "$dest"
 dest=$(cd "$dest" && pwd)
 
-# Base sources: rtl/, tb/ and every path that design.json names
+# Base sources: rtl/, tb/, the unit benches and every path that design.json names
 cd "$root"
 list=$(python3 - <<'PYTHON'
 import json
@@ -26,7 +26,7 @@ import json
 with open("design.json") as handle:
     design = json.load(handle)
 bench = design["bench"] or {}
-paths = ["design.json", "rtl", "tb"]
+paths = ["design.json", "rtl", "tb", "tests/unit"]
 paths += design["files"] + design["inc"]
 paths += bench.get("files", []) + bench.get("inc", []) + bench.get("data", [])
 paths += [path for path in (design["spec"], design["model"]) if path]

@@ -135,7 +135,8 @@ Other targets: `make synth`, `floorplan`, `global_place`, `place`, `cts`,
 `groute`, `droute` (detailed routing alone), `route` (with the repair stage on
 the routed database, `flow/route_eco.tcl`), `gds`, `clock-latency` (clock
 latency by segment at each corner, after a sign-off run), `picture`, `picture-final`, `coverage`, `unit` (the
-unit benches), `scan-shift` and `doppler-refs`. Every result is rebuilt from
+unit benches), `unit-eco` (the unit benches on the clip guard revision's
+sources, brought to it by `eco/unit.patch`), `scan-shift` and `doppler-refs`. Every result is rebuilt from
 the committed files, and `build/` holds all of it. A stage reruns when the
 content of its inputs changes.
 
@@ -209,10 +210,10 @@ figure and cause. In short:
   reset (acknowledged 352 ns after `rst_core_n` rises). The plan does not say
   from which edge the 15 cycles count, so the bench checks only the bound
   that holds either way.
-- Gate-level simulation has not been run with the new per-cycle output
-  checks, and the unit benches (`tests/unit`) have not been brought to the
-  ECO revision (the gather, resampler, register and top-smoke benches need
-  its new ports and ID).
+- Gate-level simulation with the new per-cycle output checks has run only
+  on run 16's synthesized netlist and its trial database's final netlist
+  (`signoff run --only gatesim`: 24 of 24 items pass), not on a signed-off
+  database.
 - The signoff bench is built without assertions, so the line delay's port
   assertions run only in its unit bench (`tests/unit/back`).
 - `make scan-shift` checks chain lengths and data, not the order of the flops
