@@ -214,6 +214,13 @@ figure and cause. In short:
   on run 16's synthesized netlist and its trial database's final netlist
   (`signoff run --only gatesim`: 24 of 24 items pass), not on a signed-off
   database.
+- `make unit-eco` runs the unit benches on the clip guard revision. Three
+  hand-made faults in its new logic pass them (`gather_map_end` without
+  `advance`, `map_end` without `advance_late` or without `result_valid`),
+  since each shows only under inputs that the benches, like the
+  specification, never drive. The unit benches check the CLIP flags with
+  hand-driven inputs, and only the top-level ECO bench checks the whole
+  clip path.
 - The signoff bench is built without assertions, so the line delay's port
   assertions run only in its unit bench (`tests/unit/back`).
 - `make scan-shift` checks chain lengths and data, not the order of the flops
