@@ -63,12 +63,14 @@ Detailed routing
 
 The router's violations by iteration, with 12 threads::
 
-    55,162  36,459  34,085  14,100  7,172  4,644  3,527  2,856  2,575  2,208  1,682  1,497  1,267  1,010  925  916  911
+    55,162  36,459  34,085  14,100  7,172  4,644  3,527  2,856  2,575  2,208  1,682  1,497  1,267  1,010  925  916  911  3,082  1,502  1,110  980
 
 Iterations 3 to 12 took 7 to 28 minutes each, much of it with one or two
 threads still busy on the last regions (the log's cpu time was as low as 1.3
 times the elapsed time), while run 14 had needed 77 minutes for all 30.
-Other runs shared the machine for part of that time. The fifth
+Other runs shared the machine for part of that time. The count rose again
+at iteration 17, as the router's later iterations widen their rip-up, and
+stood at 980 after iteration 20. The fifth
 iteration's report shows why: 2,248 of its 4,644 violations lie in one part
 of the band, x 2,000 to 2,200 um and y 700 to 900 um, almost all met1 shorts
 between the nets of neighbouring cells. About 3,200 cells sit there at 60%

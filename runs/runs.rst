@@ -180,12 +180,12 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - not measured
    * - 16
      - commit 38669a6, clean checkout, ECO site blockages
-     - detailed route, iteration 16 of the first pass at the end of the session
+     - detailed route, iteration 20 of the first pass when recorded
      - +0.229 at global routing (repair margin 0.4)
      - not judged
      - +0.050 at global routing (repair margin 0.05)
      - 0
-     - 911 router violations at iteration 16, half of them at one hot spot in the band
+     - 980 router violations at iteration 20; half of them at one hot spot in the band at iteration 5
      - 66,880 with the taps at global routing
      - 47.3% of the area left by macros and halos at global routing
 

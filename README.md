@@ -27,7 +27,7 @@ Two clean-checkout runs followed. Run 15 (commit 7fb8ce3) stopped in global
 routing (GRT-0232 after the slew repair, review row R35). Run 16 (commit
 38669a6) keeps the ECO site clear with placement blockages, which held it at
 34.3% through global routing (44.2% on run 13's final database), and was in
-the router's first pass at iteration 16 (911 violations) when this was
+the router's first pass at iteration 20 (980 violations) when this was
 written. Its router spends most of its time on one part of the band east of
 the register file, where small gates crowd met1 (review row R36).
 
