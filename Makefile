@@ -170,10 +170,8 @@ ROUTE_ECO_INPUTS := $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_1_grt.sdc \
 $(SUMS)/route_eco.sum: $(RESULTS)/5_2_route_drt.odb FORCE
 	$(call checksum,$(ROUTE_ECO_INPUTS),ROUTE_ECO=$(ROUTE_ECO),Detailed routing)
 
-# The repair stage is taken only with ROUTE_ECO=1. On run 17's routed database it left 30
-# of 34 antenna nets over the ratio, one net open and 148 slew misses against 77, since
-# its antenna repair works from the guides and comes after its slew repair.
-ROUTE_ECO ?= 0
+# ROUTE_ECO=0 skips the repair stage and keeps the router's database
+ROUTE_ECO ?= 1
 
 $(RESULTS)/5_route.odb: $(SUMS)/route_eco.sum
 ifeq ($(ROUTE_ECO),1)

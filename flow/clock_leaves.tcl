@@ -71,7 +71,11 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm Q] ne "NULL"} {
+    } elseif {([[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm Q] ne "NULL")
+              || [string match sram_clock_buffer_* [[$iterm getInst] getName]]} {
+      # The SRAM clock buffers beside far macros count as sinks too, so that the leaf that
+      # feeds one gets a buffer of its own beside it (run 18: a leaf wire of 522 um to one
+      # slowed the register on the same leaf to 185 ps at tt)
       lappend sinks $iterm
     }
   }
@@ -150,7 +154,7 @@ foreach leaf $leaves {
       $buffer setLocation $centre_x $centre_y
       $buffer setPlacementStatus PLACED
     } else {
-      set pins [lmap member $members {get_pins "[[$member getInst] getName]/CLK"}]
+      set pins [lmap member $members {get_pins "[[$member getInst] getName]/[[$member getMTerm] getName]"}]
       insert_buffer -buffer_cell $leaf_cell -load_pins $pins \
         -location [list [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]] \
         -buffer_name clock_leaf_buffer_$leaf_buffers -net_name clock_leaf_$leaf_buffers
@@ -160,7 +164,75 @@ foreach leaf $leaves {
   }
   incr split_leaves $moved
 }
+
+# Registers left on a branch net, one that feeds two clock buffers or more, get a copy of
+# one of those buffers of their own, so that they see a leaf's edge and not the branch's
+# (run 18: 357 ps at tt on a register beside 21 clkbuf_16 inputs)
+set branch_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+    continue
+  }
+  set registers {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]] && [$inst findITerm X] ne "NULL"
+        && ![string match sram_clock_buffer_* [$inst getName]]} {
+      lappend buffers $inst
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm Q] ne "NULL"} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $buffers] < 2 || ![llength $registers]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach register $registers {
+    lassign [pin_centre $register] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block [[lindex $buffers 0] getMaster] clock_leaf_buffer_$leaf_buffers]
+  set leaf_net [odb::dbNet_create $block clock_leaf_$leaf_buffers]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf_net
+  foreach register $registers {
+    $register disconnect
+    $register connect $leaf_net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+  $buffer setPlacementStatus PLACED
+  incr leaf_buffers
+  incr branch_registers [llength $registers]
+}
+
+# The tree builder's dummy loads stay where it put them when their leaf buffer is moved or
+# its sinks are split, and one then stretched a south strip leaf 467 um into the band
+# (run 18). Each dummy goes beside its net's driver.
+set dummies 0
+foreach inst [$block getInsts] {
+  if {![string match clkload* [$inst getName]]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $inst setLocation {*}[[$iterm getInst] getLocation]
+      incr dummies
+    }
+  }
+}
 global_connect
+utl::info FLW 995 "$branch_registers registers on branch nets given leaf buffers, $dummies dummy loads moved to their drivers"
 utl::info FLW 991 "$split_leaves clock leaves split by region, $leaf_buffers leaf buffers,\
   $moved_leaves leaf buffers moved to their sinks"
 
