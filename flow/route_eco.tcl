@@ -152,8 +152,71 @@ proc route_touched {} {
 route_touched
 note "nets routed again after the repair: [dict size $touched]"
 
-# Antennas on the detailed wires, in rounds: each round's diodes are routed by the router,
-# which can leave a net over the ratio again on its new path
+# Antennas on the detailed wires, in rounds
+# The first round is the flow's repair. It leaves alone every net that has a diode already
+# (GRT-0243), and 25 such nets stayed over the ratio in run 18, so later rounds put a diode
+# beside each failing gate pin themselves. Each round's nets are routed again.
+set diode_master ""
+foreach master [[ord::get_db] getLibs] {
+  foreach cell [$master getMasters] {
+    if {[$cell getName] eq "sky130_fd_sc_hd__diode_2"} {
+      set diode_master $cell
+    }
+  }
+}
+proc diodes_at_pins {report_path round} {
+  upvar #0 block block diode_master diode_master touched touched masters masters
+  set failing [dict create]
+  set net_name ""
+  set pin ""
+  set file [open $report_path]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+      set pin ""
+    } elseif {[regexp {^ +Pin: +(\S+)} $line -> pin]} {
+      continue
+    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+      dict set failing $pin $net_name
+    }
+  }
+  close $file
+  global_route -start_incremental
+  set diodes {}
+  dict for {pin net_name} $failing {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 966 "antenna report names pin $pin, which is not in the design"
+    }
+    set net [$iterm getNet]
+    set diode [odb::dbInst_create $block $diode_master "ANTENNA_ROUTED_${round}_[llength $diodes]"]
+    [$diode findITerm DIODE] connect $net
+    $diode setLocation {*}[[$iterm getInst] getLocation]
+    $diode setPlacementStatus PLACED
+    lappend diodes $diode
+    dict set touched [$net getName] $net
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  foreach net_name [lsort -unique [dict values $failing]] {
+    set net [$block findNet $net_name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  return [llength $diodes]
+}
+
 set diodes_before 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
@@ -161,12 +224,17 @@ foreach inst [$block getInsts] {
   }
 }
 for {set round 1} {$round <= 4} {incr round} {
-  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/route_eco_antennas_$round.log]
+  set path $::env(REPORTS_DIR)/route_eco_antennas_$round.log
+  set antenna_nets [check_antennas -report_file $path]
   note "antenna round $round: $antenna_nets nets over the ratio"
   if {!$antenna_nets} {
     break
   }
-  repair_antennas -iterations 1
+  if {$round == 1} {
+    repair_antennas -iterations 1 -allow_congestion
+  } else {
+    note "antenna round $round: [diodes_at_pins $path $round] diodes beside failing pins"
+  }
   route_touched
 }
 set diodes 0
