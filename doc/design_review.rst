@@ -13,7 +13,8 @@ R24 comes from a failing run rather than a reading, and changes the fix of R8.
 Rows R25 to R32 come from the first whole sign-off run of the frozen design
 (run 11), one for each class of miss, R33 from a replay case written after
 RTL freeze, R34 from tracing the rtl check's misses, R35 and R36 from runs 15
-and 16, R37 and R38 from run 17's sign-off, and E1 to E5 from a reading of the
+and 16, R37 and R38 from run 17's sign-off, R39 and R40 from run 18's
+sign-off, and E1 to E5 from a reading of the
 clip guard ECO plan against the requirements and the RTL where it attaches.
 
 The last column names the run that covers each row. Directed bench runs are
@@ -408,6 +409,41 @@ the README, not here.
        density, and the clip guard ECO removes them. On run 17's routed
        database no row of the site kept a gap (165 without the step).
      - drc of run 18 (clean)
+   * - R39
+     - 32 register clock pins exceed 150 ps of slew at tt in run 18, worst
+       357 ps. The tree builder's dummy loads stay where it put them when
+       the leaf's buffer is moved to its sinks or its sinks are split by
+       region, and one stretched a south strip leaf 467 um into the band.
+       ``repair_clock_nets`` then puts wire buffers on such leaves, and the
+       registers behind them see slow edges. A read-capture register in the
+       north strip hung on a south strip leaf this way, and an SRAM clock
+       buffer 522 um from its leaf stretched another. One register sat on a
+       branch net beside 21 clkbuf_16 inputs.
+     - moderate
+     - Each dummy load goes beside its net's driver, the SRAM clock buffers
+       beside far macros count as sinks when leaves are split by region, and
+       a register left on a branch net gets a copy of a buffer on that net
+       (``flow/clock_leaves.tcl``). On run 18's placed database the tree then
+       has no register clock pin over 150 ps at tt on placement estimates
+       (5 before) and 169 over 100 ps (240 before).
+     - clocks of run 19
+   * - R40
+     - Run 18 ends with 105 pins over the slew limit at ss, three SRAM read
+       pins over their load and 25 nets over the antenna ratio. Most slew
+       misses are placement repair buffers driving 250 to 680 um, whose
+       routed wires are longer and heavier than the estimate. The antenna
+       round after the router cannot repair a net that already has a diode
+       (GRT-0243), and the SRAM nets took detours at crowded pin faces.
+     - serious
+     - A repair stage on the routed database (``flow/route_eco.tcl``):
+       slew, load and timing repair on extracted parasitics, the changed
+       nets routed again, then antenna passes on the detailed wires, the
+       later ones with a diode beside each failing gate pin. A second round
+       on a new extraction repairs what the first left, since a repaired
+       net between two cells 14 um apart came back from the crowded band with
+       150 fF. The slew and load margins are 20%, since sign-off's slow
+       corner extraction found 51 pins over where the flow's saw 30.
+     - electrical and antenna of run 19
    * - E1
      - CLIP as a sticky RW1C bit blames map N for clipping in map N+1, since
        about 1,040 cells of map N+1 pass the compare before map N's last word

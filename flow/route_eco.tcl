@@ -3,9 +3,8 @@
 # and capacitance limits at ss (run 18: 105 pins, mostly buffers of the placement repair
 # driving 250 to 680 um), three SRAM read pins over their load, and 25 nets over the
 # antenna ratio. They are repaired here on extracted parasitics, then the antenna nets in
-# rounds on the detailed wires, as the router's own stage does. Only new and resized cells
-# move, and only the nets that they touch are routed again. The ECO site keeps its
-# blockages.
+# rounds on the detailed wires. Only new and resized cells move, and only the nets that
+# they touch are routed again. The ECO site keeps its blockages.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
@@ -25,93 +24,24 @@ proc note {message} {
   utl::info FLW 961 $message
 }
 
-# Parasitics extracted in a session of its own (route_eco_rcx.tcl), since extraction here
-# would reorder the wires that the router must read back
-read_spef $::env(RESULTS_DIR)/5_2_route_drt.spef
 proc timing_summary {label} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
   note "$label: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, $slew pins over the slew limit, $cap over the capacitance limit"
+  return [expr {$slew + $cap}]
 }
 
-# Cells, sizes and places before
-set masters [dict create]
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set places [$inst getName] [$inst getLocation]
-}
-timing_summary "routed"
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/route_eco_antennas_before.log]
-note "antenna nets after detailed routing: $antenna_nets"
-
-# Old cells stay locked, so only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-
-# Slew and capacitance on the extracted wires. Setup and hold are repaired only if sign-off
-# would miss them, with small margins, since each buffer is another net to route.
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-if {[sta::worst_slack_cmd max] < 0.05e-9} {
-  repair_timing -setup -setup_margin 0.05 -verbose
-}
-if {[sta::worst_slack_cmd min] < 0.02e-9} {
-  repair_timing -hold -hold_margin 0.03 -verbose
-}
-
-# New and resized cells are legalized; the rest stay where they are
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {(![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName])
-      && [$inst getPlacementStatus] ne "PLACED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-# Nets on new, resized and moved cells lose their wires, to be routed again
-set touched [dict create]
-set added 0
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    incr added
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    incr resized
-  } elseif {[dict get $places $name] ne [$inst getLocation]} {
-    incr moved
-  } else {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+proc count_diodes {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      incr count
     }
   }
+  return $count
 }
-note "repair: $added cells added, $resized resized, $moved moved, [dict size $touched] nets to route again"
-# The band runs close to full, so small overflows are left to the detailed router
-global_route -end_incremental -allow_congestion
 
 # Detailed routing of the touched nets
 # The router can stop on a pin without an access point (DRT-1231) on a net beside the
@@ -149,23 +79,18 @@ proc route_touched {} {
     utl::warn FLW 962 "detailed route stopped ($message): $cleared wires cleared, attempt [expr {$attempt + 1}]"
   }
 }
-route_touched
-note "nets routed again after the repair: [dict size $touched]"
 
-# Antennas on the detailed wires, in rounds
-# The first round is the flow's repair. It leaves alone every net that has a diode already
-# (GRT-0243), and 25 such nets stayed over the ratio in run 18, so later rounds put a diode
-# beside each failing gate pin themselves. Each round's nets are routed again.
+# A diode beside each failing gate pin of an antenna report, legalized alone
 set diode_master ""
-foreach master [[ord::get_db] getLibs] {
-  foreach cell [$master getMasters] {
+foreach lib [[ord::get_db] getLibs] {
+  foreach cell [$lib getMasters] {
     if {[$cell getName] eq "sky130_fd_sc_hd__diode_2"} {
       set diode_master $cell
     }
   }
 }
-proc diodes_at_pins {report_path round} {
-  upvar #0 block block diode_master diode_master touched touched masters masters
+proc diodes_at_pins {report_path name} {
+  upvar #0 block block diode_master diode_master touched touched
   set failing [dict create]
   set net_name ""
   set pin ""
@@ -188,7 +113,7 @@ proc diodes_at_pins {report_path round} {
       utl::error FLW 966 "antenna report names pin $pin, which is not in the design"
     }
     set net [$iterm getNet]
-    set diode [odb::dbInst_create $block $diode_master "ANTENNA_ROUTED_${round}_[llength $diodes]"]
+    set diode [odb::dbInst_create $block $diode_master "ANTENNA_ROUTED_${name}_[llength $diodes]"]
     [$diode findITerm DIODE] connect $net
     $diode setLocation {*}[[$iterm getInst] getLocation]
     $diode setPlacementStatus PLACED
@@ -217,33 +142,143 @@ proc diodes_at_pins {report_path round} {
   return [llength $diodes]
 }
 
-set diodes_before 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-    incr diodes_before
+# One round: repair on extracted parasitics, the changed nets routed again, antennas
+# The rerouted nets can detour through the crowded band (run 18's database: a net between
+# two cells 14 um apart came back with 150 fF), so a second round repairs what the first
+# left, on a new extraction. Pins still over their limit whose nets repair left alone are
+# routed again as well. The incremental routes keep the layer reserves: without them the
+# router stalled at about 8,200 violations on run 18's database.
+proc repair_round {round} {
+  upvar #0 block block touched touched
+  set masters [dict create]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
   }
-}
-for {set round 1} {$round <= 4} {incr round} {
-  set path $::env(REPORTS_DIR)/route_eco_antennas_$round.log
-  set antenna_nets [check_antennas -report_file $path]
-  note "antenna round $round: $antenna_nets nets over the ratio"
-  if {!$antenna_nets} {
-    break
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  if {$round == 1} {
-    repair_antennas -iterations 1 -allow_congestion
-  } else {
-    note "antenna round $round: [diodes_at_pins $path $round] diodes beside failing pins"
+
+  # Slew and capacitance, then setup and hold only if sign-off would miss them, with small
+  # margins, since each buffer is another net to route
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/route_eco_limits_$round.rpt
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  if {[sta::worst_slack_cmd max] < 0.05e-9} {
+    repair_timing -setup -setup_margin 0.05 -verbose
   }
+  if {[sta::worst_slack_cmd min] < 0.02e-9} {
+    repair_timing -hold -hold_margin 0.03 -verbose
+  }
+
+  # New and resized cells are legalized; the rest stay where they are
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {(![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName])
+        && [$inst getPlacementStatus] ne "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  # Nets on new, resized and moved cells lose their wires, to be routed again
+  set touched [dict create]
+  set added 0
+  set resized 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      incr added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {[dict get $places $name] ne [$inst getLocation]} {
+      incr moved
+    } else {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set rerouted 0
+  set file [open $::env(REPORTS_DIR)/route_eco_limits_$round.rpt]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)/([^/\s]+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      }
+      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+        utl::error FLW 967 "limit report names $inst_name/$pin_name, which is not in the design"
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net ne "NULL" && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr rerouted
+      }
+    }
+  }
+  close $file
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  note "round $round: $added cells added, $resized resized, $moved moved, [dict size $touched] nets to route again ($rerouted of them unchanged but over a limit)"
+  # The band runs close to full, so small overflows are left to the detailed router
+  global_route -end_incremental -allow_congestion
   route_touched
-}
-set diodes 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-    incr diodes
+
+  # Antennas on the detailed wires. The flow's repair leaves alone every net that has a
+  # diode already (GRT-0243), so later passes put a diode beside each failing gate pin.
+  set diodes_before [count_diodes]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set path $::env(REPORTS_DIR)/route_eco_antennas_${round}_$pass.log
+    set antenna_nets [check_antennas -report_file $path]
+    note "round $round, antenna pass $pass: $antenna_nets nets over the ratio"
+    if {!$antenna_nets} {
+      break
+    }
+    if {$pass == 1} {
+      repair_antennas -iterations 1 -allow_congestion
+    } else {
+      diodes_at_pins $path ${round}_$pass
+    }
+    route_touched
   }
+  note "round $round: [expr {[count_diodes] - $diodes_before}] diodes added"
 }
-note "antenna repair: [expr {$diodes - $diodes_before}] diodes added"
+
+# First round on the router's own extraction (route_eco_rcx.tcl, a session of its own,
+# since extraction here would reorder the wires that the router must read back)
+read_spef $::env(RESULTS_DIR)/5_2_route_drt.spef
+timing_summary "routed"
+repair_round 1
+
+# Second round on a new extraction, made in a session of its own for the same reason
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco1.odb
+exec env ODB=$::env(RESULTS_DIR)/5_2_route_eco1.odb SPEF=$::env(RESULTS_DIR)/5_2_route_eco1.spef \
+  RCX_RULES=$::env(RCX_RULES) openroad -no_init -exit $::env(PROJECT_DIR)/flow/route_eco_rcx.tcl \
+  > $::env(LOG_DIR)/5_2_route_eco1_rcx.log 2>@1
+read_spef $::env(RESULTS_DIR)/5_2_route_eco1.spef
+if {[timing_summary "after round 1"]} {
+  repair_round 2
+}
 
 if {![design_is_routed]} {
   utl::error FLW 965 "nets are left unrouted after the repair"
