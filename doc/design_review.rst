@@ -441,8 +441,9 @@ the README, not here.
        later ones with a diode beside each failing gate pin. A second round
        on a new extraction repairs what the first left, since a repaired
        net between two cells 14 um apart came back from the crowded band with
-       150 fF. The slew and load margins are 20%, since sign-off's slow
-       corner extraction found 51 pins over where the flow's saw 30.
+       150 fF. The slew and load margins stay at 10%: at 20% the first
+       round resized 304 cells and routed 918 nets again, and the router
+       stalled at about 8,200 violations on run 18's database.
      - electrical and antenna of run 19
    * - E1
      - CLIP as a sticky RW1C bit blames map N for clipping in map N+1, since

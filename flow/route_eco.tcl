@@ -168,7 +168,7 @@ proc repair_round {round} {
   # margins, since each buffer is another net to route
   report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/route_eco_limits_$round.rpt
   global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
   if {[sta::worst_slack_cmd max] < 0.05e-9} {
     repair_timing -setup -setup_margin 0.05 -verbose
   }
