@@ -371,17 +371,18 @@ power-sources: $(RESULTS)/6_final.gds
 	@cd $(PROJECT_DIR) && git diff --quiet -- $(POWER_SOURCES) \
 	  || echo "power-sources: $(POWER_SOURCES) changed, commit it"
 
-# Every item runs even after one fails, and the target fails if any did
+# Every item runs even after one fails, and the target fails if any did. The views come
+# first, since the command compares the committed ones with them.
 .PHONY: signoff
 signoff: power-sources
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff --record || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DATABASE=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory doppler-refs || status=1; \
 	$(MAKE) --no-print-directory clock-latency || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
@@ -390,9 +391,9 @@ signoff: power-sources
 .PHONY: signoff-eco
 signoff-eco: eco
 	@status=0; \
+	$(MAKE) --no-print-directory views VARIANT=eco || status=1; \
 	cd $(PROJECT_DIR) && signoff run signoff/rmf_eco.toml -j $(THREADS) --out build/signoff-eco --record || status=1; \
 	$(MAKE) --no-print-directory scan-shift VARIANT=eco SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan VARIANT=eco FLOORPLAN_DATABASE=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory four-state VARIANT=eco || status=1; \
-	$(MAKE) --no-print-directory views VARIANT=eco || status=1; \
 	exit $$status

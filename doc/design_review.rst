@@ -426,7 +426,7 @@ the README, not here.
        (``flow/clock_leaves.tcl``). On run 18's placed database the tree then
        has no register clock pin over 150 ps at tt on placement estimates
        (5 before) and 169 over 100 ps (240 before).
-     - clocks of run 19
+     - clocks of run 19 (127 ps at worst, no pin over 150 ps)
    * - R40
      - Run 18 ends with 105 pins over the slew limit at ss, three SRAM read
        pins over their load and 25 nets over the antenna ratio. Most slew
@@ -444,7 +444,8 @@ the README, not here.
        150 fF. The slew and load margins stay at 10%: at 20% the first
        round resized 304 cells and routed 918 nets again, and the router
        stalled at about 8,200 violations on run 18's database.
-     - electrical and antenna of run 19
+     - Open. Run 19: antennas 25 to 1 net, slew 105 to 98 pins, SRAM
+       loads 3 to 4 pins.
    * - E1
      - CLIP as a sticky RW1C bit blames map N for clipping in map N+1, since
        about 1,040 cells of map N+1 pass the compare before map N's last word

@@ -197,17 +197,19 @@ without clock latency and check no hold between the clocks. The chip must
 treat the two clocks as asynchronous too.
 
 The ``clk_core`` tree is built inside the block and starts at a clock buffer
-beside the clock port. Its mean insertion delay at the port registers on the
-routed layout of run 17 (commit 2e71d62, sign-off parasitics) was:
+beside the clock port. Its mean insertion delay over the registers, which
+every port budget counts from, on the routed layout of run 19 (clean
+checkout of commit 7b722f7, sign-off parasitics) was:
 
 ==============  ============  ============
 Corner          ``clk_core``  ``clk_reg``
 ==============  ============  ============
-ss_100C_1v60    5.57 ns       2.31 ns
-tt_025C_1v80    3.10 ns       1.32 ns
-ff_n40C_1v95    2.05 ns       0.88 ns
+ss_100C_1v60    5.60 ns       2.33 ns
+tt_025C_1v80    3.12 ns       1.33 ns
+ff_n40C_1v95    2.06 ns       0.89 ns
 ==============  ============  ============
 
+The standalone SDCs of the views state the same figures.
 Run 13 had 4.77 ns at ss. Moving the leaf buffers of registers that sit
 across a macro row to their sinks (from run 14) made some port registers
 early, and their balancing raised the mean again. After each sign-off run,
@@ -221,30 +223,28 @@ has 5.0 ns of the period. Its launching registers must therefore see
 ``clk_core`` at the same time as the block's port registers at every corner.
 If they see it later, the difference comes off the 5.0 ns, and if they see
 it earlier, it comes off the hold margin, since the minimum input delay is 0.
-Sign-off holds the block's port registers near their mean arrival (0.323 ns
-against a limit of 0.5 ns in run 13). In run 17 the port registers were
-held to their own mean rather than the mean over all registers, which
-sign-off uses, and the scan chain ends, which count too, were not held at
-all, so 27 of 113 were over (1.105 ns). The flow now does both (review row
-R37).
+Sign-off holds the block's port registers, the scan chain ends among
+them, within 0.5 ns of the mean arrival over all the clock's registers
+(0.443 ns at ss in run 19).
 
 ``make clock-latency`` also splits the latency of every ``clk_core`` register
-by segment. On run 17's final database at ss, in ns:
+by segment. On run 19's final database at ss, in ns:
 
 =============================  =======  =======  =======
 Segment                        Minimum  Mean     Maximum
 =============================  =======  =======  =======
-Trunk from the west pin         3.759    4.395    6.148
-Clock gate                      0.000    0.284    0.421
-Buffers below the gate          0.000    1.168    2.651
-Leaf wire                       0.000    0.002    0.022
-Register clock pin              4.689    5.849    7.492
+Trunk from the west pin         3.708    4.411    6.233
+Clock gate                      0.000    0.283    0.435
+Buffers below the gate          0.000    1.182    2.726
+Leaf wire                       0.000    0.002    0.021
+Register clock pin              4.710    5.878    7.132
 =============================  =======  =======  =======
 
 Of the 5,854 ``clk_core`` registers, 5,034 sit behind a clock gate (mean
-5.96 ns) and 820 are ungated (mean 5.19 ns). The 18 SRAM clock pins see
-4.83 to 6.68 ns. At tt the register clock pins see 2.64 to 4.17 ns (mean
-3.26 ns), and at ff 1.76 to 2.72 ns (mean 2.16 ns).
+5.98 ns) and 820 are ungated (mean 5.27 ns). The 18 SRAM clock pins see
+5.20 to 6.74 ns. At tt the register clock pins see 2.65 to 3.95 ns (mean
+3.28 ns), and at ff 1.76 to 2.59 ns (mean 2.17 ns). No register clock pin
+sees more than 127 ps of slew at tt (run 19).
 
 In run 11 the port drove about 1.3 mm of wire to the tree's root near the
 centre of the block, which took about 1.0 ns with the buf_4 driving cell of
@@ -356,20 +356,20 @@ A coarser mesh gives a larger drop inside the block.
 =================================  =========================  ======
 Figure                             Value                      Run
 =================================  =========================  ======
-Power, sustained workload, tt      129.8 mW                   13
-Current per rail                   72.1 mA (129.8 mW /        13,
+Power, sustained workload, tt      133.9 mW                   19
+Current per rail                   74.4 mA (133.9 mW /        19,
                                    1.8 V, derived)            derived
-Static IR drop per rail            0.41% (7.5 mV) against     13
+Static IR drop per rail            0.41% (7.5 mV) against     19
                                    the 2% (36 mV) budget
 =================================  =========================  ======
 
 The block's drop adds to the chip mesh's, so the chip must leave the block
-its share of the 2% budget. Run 13's 7.5 mV holds only for the assumed mesh.
+its share of the 2% budget. Run 19's 7.5 mV holds only for the assumed mesh.
 
 For power and IR drop, the sign-off configuration adds the specification's
 assumption of 6 mW to each of the nine macros. The SRAM model's own power per
-macro has not been measured against that assumption. Run 11's power check put
-83.3 mW of its 129.6 mW in the macros, with the 6 mW added to each included.
+macro has not been measured against that assumption. Run 19's power check put
+83.3 mW of its 133.9 mW in the macros, with the 6 mW added to each included.
 
 Open items
 ----------

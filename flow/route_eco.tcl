@@ -80,7 +80,8 @@ proc route_touched {} {
   }
 }
 
-# A diode beside each failing gate pin of an antenna report, legalized alone
+# A diode beside each failing gate pin of an antenna report, legalized alone. It starts at
+# the pin itself, since a macro's origin can lie hundreds of microns from its pin.
 set diode_master ""
 foreach lib [[ord::get_db] getLibs] {
   foreach cell [$lib getMasters] {
@@ -115,7 +116,8 @@ proc diodes_at_pins {report_path name} {
     set net [$iterm getNet]
     set diode [odb::dbInst_create $block $diode_master "ANTENNA_ROUTED_${name}_[llength $diodes]"]
     [$diode findITerm DIODE] connect $net
-    $diode setLocation {*}[[$iterm getInst] getLocation]
+    set box [$iterm getBBox]
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $diode setPlacementStatus PLACED
     lappend diodes $diode
     dict set touched [$net getName] $net

@@ -218,6 +218,16 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - 0 router violations at sign-off; DRC clean
      - 69,508 with the taps
      - 544,317 um2 of cells
+   * - 19
+     - commit 7b722f7, clean checkout, clock leaves (R39) and the routed repair stage of commit 511a1d7 (R40)
+     - sign-off (SIGNOFF FAIL only on run 18's stale clock-slew row; open antenna, electrical)
+     - +0.280
+     - 0
+     - +0.049
+     - 0 (all 50 extra iterations and a second round)
+     - 0 router violations; DRC clean
+     - 68,991 with the taps
+     - 543,374 um2 of cells, 48.1% of the area left by macros and halos
 
 Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``03_placed.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
@@ -225,5 +235,5 @@ Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``09_detailed_route.rst``, ``10_band_halos.rst``, ``11_signoff.rst``,
 ``12_routed.rst``, ``13_signoff.rst``, ``14_detailed_route.rst``,
 ``15_global_route.rst``, ``16_detailed_route.rst``,
-``16_clip_guard_trial.rst``, ``17_signoff.rst`` and
-``18_signoff.rst``.
+``16_clip_guard_trial.rst``, ``17_signoff.rst``, ``18_signoff.rst`` and
+``19_signoff.rst``.

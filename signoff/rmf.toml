@@ -81,3 +81,20 @@ reason = "In scan_mode the reset synchronizers are bypassed, so each domain take
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "The register port addresses bytes but every access is a whole 32-bit word, so the specification ignores address bits 1:0"
+
+# Hand-off views, committed from run 19 and rebuilt by make views before the run
+[[rebuilt]]
+committed = "views/base/*.lef"
+built = "build/flow/views/base/*.lef"
+
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "build/flow/views/base/*.lib"
+
+[[rebuilt]]
+committed = "views/base/*.sdc"
+built = "build/flow/views/base/*.sdc"
+
+[[rebuilt]]
+committed = "views/base/*.csv"
+built = "build/flow/views/base/*.csv"
