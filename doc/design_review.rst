@@ -14,8 +14,9 @@ Rows R25 to R32 come from the first whole sign-off run of the frozen design
 (run 11), one for each class of miss, R33 from a replay case written after
 RTL freeze, R34 from tracing the rtl check's misses, R35 and R36 from runs 15
 and 16, R37 and R38 from run 17's sign-off, R39 and R40 from run 18's
-sign-off, and E1 to E5 from a reading of the
-clip guard ECO plan against the requirements and the RTL where it attaches.
+sign-off, E1 to E5 from a reading of the clip guard ECO plan against the
+requirements and the RTL where it attaches, and E6 and E7 from run 17's ECO
+revision.
 
 The last column names the run that covers each row. Directed bench runs are
 named by their ``+test`` argument, and replays of the reference model's cases
@@ -486,3 +487,22 @@ the README, not here.
      - Scan ports are buffered when the chains are stitched (R31), and ECO
        flops join away from chain ends.
      - electrical of both revisions
+   * - E6
+     - The ECO puts every gate whose target lies within 150 um of the site
+       into the site, away from its loads, and neither sizes nor buffers its
+       nets. In run 17's ECO revision the new STATUS read logic missed setup
+       by 7.05 ns and 662 pins missed the slew limit.
+     - serious
+     - Gates go to their force-directed targets and only the gather's new
+       flops into the site. Before routing the ECO's own nets are sized and
+       repaired with every other cell and net held (``flow/eco.tcl``). In a
+       trial on run 18's base, 141 cells were added against the goal's 150.
+     - Open: no sign-off of the reworked script yet.
+   * - E7
+     - The nearest chain takes each new flop, so two chains grew by three
+       and six flops in run 17 and the floorplan check failed its balance.
+     - moderate
+     - A new flop joins only a chain that keeps the clk_core chains within
+       two flops, at the position with the shortest scan wire
+       (``flow/eco_hookup.tcl``). The trial gave 836/838/838/838/838/838/836.
+     - Open: floorplan check of the next ECO revision.

@@ -24,6 +24,30 @@ proc note {message} {
   utl::info FLW 1020 $message
 }
 
+# Legalization of the given cells alone, every other placed cell locked
+# Each of them keeps a site free on either side, so that no new cell abuts an old one and
+# the old cells' pin access stays as the base's router found it.
+proc legalize {cells} {
+  set free [dict create]
+  foreach inst $cells {
+    dict set free $inst 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set padded [lmap inst $cells {sta::find_instance [$inst getName]}]
+  set_placement_padding -instances $padded -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances $padded -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # ECO site
 # The base keeps the site's blockages through every stage. Only this ECO releases them.
 set site_file [open $base_reports/eco_site.rpt]
@@ -237,10 +261,9 @@ set flops [lmap inst $new_registers {set eco_flops([$inst getName])}]
 note "cells added: [llength $eco_added] ([llength $flops] flops), removed: [llength $eco_removed]"
 
 # Placement
-# Each new cell starts at the mean place of its neighbours. The gather's new flops go
-# into the ECO site, and so do the gates whose targets then lie within 150 um of it.
-# The rest stay beside the logic that they join, mostly the register file. The
-# legalizer moves only the new cells.
+# Each new cell goes to the mean place of its neighbours. Only the gather's new flops are
+# pulled into the ECO site, since a gate drawn into the site away from its loads drives a
+# long unbuffered net. The legalizer moves only the new cells.
 lassign $site_box box_left box_bottom box_right box_top
 proc into_site {inst point} {
   global site_box
@@ -260,7 +283,6 @@ foreach inst $flops {
   }
 }
 set targets [place_targets $eco_added $fixed]
-set reach [expr {150 * $dbu}]
 set site_cells 0
 foreach inst $eco_added {
   set target [dict get $targets $inst]
@@ -268,37 +290,38 @@ foreach inst $eco_added {
     set target $centre
   }
   lassign $target x y
-  if {[dict exists $fixed $inst] || ($inst ni $flops && $x > $box_left - $reach && $x < $box_right + $reach \
-    && $y > $box_bottom - $reach && $y < $box_top + $reach)} {
+  if {$x >= $box_left && $x <= $box_right && $y >= $box_bottom && $y <= $box_top} {
     set target [into_site $inst $target]
     incr site_cells
   }
+  dict set targets $inst $target
   $inst setLocation {*}$target
   $inst setPlacementStatus PLACED
 }
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $eco_added} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize $eco_added
 check_placement -verbose
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name]} {
-    lassign [dict get $places $name] location orient master
-    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-      incr moved
+proc moved_cells {} {
+  upvar #0 places places
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name]} {
+      lassign [dict get $places $name] location orient master
+      if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        incr moved
+      }
     }
   }
+  return $moved
 }
-note "placement: [llength $eco_added] new cells, $site_cells of them aimed at the ECO site, $moved cells moved"
+set displacement 0
+foreach inst $eco_added {
+  lassign [dict get $targets $inst] x y
+  lassign [$inst getLocation] legal_x legal_y
+  set displacement [expr {max($displacement, abs($legal_x - $x) + abs($legal_y - $y))}]
+}
+note "placement: [llength $eco_added] new cells, $site_cells of them in the ECO site, [moved_cells] cells moved,\
+  new cells at most [format_um [expr {$displacement / double($dbu)}]] um from their targets"
 nearest_copies $eco_added
 
 # Clock leaves
@@ -322,27 +345,232 @@ foreach inst $new_registers {
 
 # Scan chains
 set chains [read_chains $base_reports/scan_chains.rpt]
+set scan_pins {}
 foreach inst $new_registers {
   set flop $eco_flops([$inst getName])
   set domain [string range [net_key reference [pin_net $inst CLK]] 2 end]
   lassign [stitch $chains $flop $domain] chains chain member previous
+  lappend scan_pins "[$flop getName]/SCD" "$member/SCD"
   dict set eco_touched $previous 1
   dict set eco_touched [[[$flop findITerm Q] getNet] getName] 1
   dict set eco_touched [[[$flop findITerm SCE] getNet] getName] 1
   note "  [$flop getName]: scan chain $chain, ahead of $member"
 }
 write_chains $::env(REPORTS_DIR)/scan_chains.rpt $chains
+note "scan chain lengths: [join [lmap chain $chains {llength [lindex $chain 4]}] /]"
 
-# Nets to route again: every net on a new cell, and those that lost a pin
-global_connect
-foreach inst $eco_added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set eco_touched [$net getName] 1
+# Nets of the change: every net on a new cell, and those that lost a pin
+proc touch_cell_nets {cells} {
+  upvar #0 eco_touched eco_touched
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set eco_touched [$net getName] 1
+      }
     }
   }
 }
+global_connect
+touch_cell_nets $eco_added
+
+# Repair of the change
+# Old cells and the nets that the change leaves alone are held, and so are the clock
+# leaves and scan enables that the new flops join, since the tree and the enable tree
+# are frozen. Repair then sizes and buffers only the new logic. The base's SPEF no longer
+# fits the changed nets, so parasitics are estimated from placement.
+set_dont_use $::env(DONT_USE_CELLS)
+set masters_before [dict create]
+foreach inst $eco_added {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# The resizer cannot move a held cell's pin onto a buffer, and stops (RSZ-3006) when its
+# buffer tree needs that. So the old cells whose inputs the change rewired (changed data
+# pins, scan inputs) stay free, which hold repair needs for the new scan connections, and
+# nets that an old cell or a port drives are held with their loads.
+set rewired [dict create]
+foreach inst $eco_added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {![dict exists $masters_before [[$load getInst] getName]]} {
+          dict set rewired [[$load getInst] getName] [[[$load getInst] getMaster] getName]
+        }
+      }
+    }
+  }
+}
+set names_before [dict create]
+set held_cells {}
+foreach inst [$block getInsts] {
+  dict set names_before [$inst getName] 1
+  if {![dict exists $masters_before [$inst getName]] && ![dict exists $rewired [$inst getName]]} {
+    lappend held_cells [sta::find_instance [$inst getName]]
+  }
+}
+set enables [lmap flop $flops {[[$flop findITerm SCE] getNet] getName}]
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set old_driver [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![dict exists $masters_before [[$iterm getInst] getName]]} {
+      set old_driver 1
+    }
+  }
+  if {$old_driver || ![dict exists $eco_touched [$net getName]] || [$net getSigType] eq "CLOCK"
+      || [$net getName] in $enables} {
+    lappend held_nets [sta::find_net [$net getName]]
+  }
+}
+note "repair: [dict size $rewired] rewired old cells free, [llength $held_nets] nets held"
+
+# Sizing before buffering
+# A stronger driver costs no added cell, so every driver that misses slew or load on a net
+# of the change is sized up first, one size a round. That includes the old drivers of nets
+# that gained new loads, which the resizer must otherwise leave alone.
+proc misses_report {path} {
+  report_check_types -max_slew -max_capacitance -violators > $path
+  set file [open $path]
+  set pins {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)/(\S+) .*VIOLATED} $line -> name pin]} {
+      lappend pins [list $name $pin]
+    }
+  }
+  close $file
+  return $pins
+}
+
+proc larger_master {master} {
+  set name [$master getName]
+  if {![regexp {^(.*)_([0-9]+)$} $name -> stem size]} {
+    return ""
+  }
+  foreach larger {2 4 6 8 12 16} {
+    set candidate [[ord::get_db] findMaster ${stem}_$larger]
+    if {$larger > $size && $candidate ne "NULL" && "${stem}_$larger" ni $::env(DONT_USE_CELLS)} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+set plain_names [dict create]
+foreach inst [$block getInsts] {
+  dict set plain_names [string map {\\ {}} [$inst getName]] $inst
+}
+set sized [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set drivers [dict create]
+  foreach item [misses_report $::env(OBJECTS_DIR)/eco/sizing_$round.rpt] {
+    lassign $item name pin
+    if {![dict exists $plain_names $name]} {
+      continue
+    }
+    set net [[[dict get $plain_names $name] findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || ![dict exists $eco_touched [$net getName]]
+        || [$net getName] in $enables} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [cell_kind [$iterm getInst]] in {gate buffer inverter register}} {
+        dict set drivers [$iterm getInst] 1
+      }
+    }
+  }
+  set count 0
+  foreach inst [dict keys $drivers] {
+    set master [larger_master [$inst getMaster]]
+    if {$master eq ""} {
+      continue
+    }
+    if {![dict exists $sized $inst]} {
+      dict set sized $inst [[$inst getMaster] getName]
+    }
+    replace_cell [sta::find_instance [$inst getName]] [$master getName]
+    incr count
+  }
+  if {!$count} {
+    break
+  }
+}
+set old_sized [lmap inst [dict keys $sized] {expr {[dict exists $masters_before [$inst getName]] ? [continue] : $inst}}]
+note "sizing: [expr {[dict size $sized] - [llength $old_sized]}] new and [llength $old_sized] old drivers sized up"
+touch_cell_nets $old_sized
+
+set_dont_touch $held_cells
+set_dont_touch $held_nets
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0.2 -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 0.01 -verbose
+unset_dont_touch $held_cells
+unset_dont_touch $held_nets
+set still_held 0
+foreach net [$block getNets] {
+  incr still_held [$net isDoNotTouch]
+}
+foreach inst [$block getInsts] {
+  incr still_held [$inst isDoNotTouch]
+}
+
+# Misses left on the new cells' pins, on the placement estimate
+set new_names [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $names_before [$inst getName]] || [dict exists $masters_before [$inst getName]]} {
+    dict set new_names [$inst getName] 1
+  }
+}
+report_check_types -max_slew -max_capacitance -violators > $::env(OBJECTS_DIR)/eco/repair_checks.rpt
+set misses 0
+set own_misses 0
+set checks [open $::env(OBJECTS_DIR)/eco/repair_checks.rpt]
+foreach line [split [read $checks] \n] {
+  if {[regexp {^(\S+)/\S+ .*VIOLATED} $line -> name]} {
+    incr misses
+    incr own_misses [dict exists $new_names $name]
+  }
+}
+close $checks
+note "repair: $own_misses slew and capacitance misses left on new cells' pins, $misses in all,\
+  $still_held nets and cells still held"
+
+# Cells added and resized by repair
+set repair_added {}
+set resized 0
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name]} {
+    lappend kept $inst
+    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  } elseif {![dict exists $names_before $name]} {
+    lappend repair_added $inst
+  }
+}
+set eco_added [concat $kept $repair_added]
+set old_resized [lmap name [dict keys $rewired] {
+  expr {[dict get $rewired $name] eq [[[$block findInst $name] getMaster] getName] ? [continue] : $name}}]
+touch_cell_nets [lmap name $old_resized {$block findInst $name}]
+set old_resized [llength $old_resized]
+note "repair: [llength $repair_added] cells added, $resized of the ECO's cells and $old_resized old cells resized"
+foreach inst $repair_added {
+  note "  [$inst getName]: [[$inst getMaster] getName]"
+}
+legalize [concat $eco_added $old_sized]
+check_placement -verbose
+note "placement after repair: [llength $eco_added] new cells, [moved_cells] cells moved"
+
+# Nets to route again: every net on a new or resized cell, and those that lost a pin
+global_connect
+touch_cell_nets $eco_added
 set touched {}
 foreach name [dict keys $eco_touched] {
   set net [$block findNet $name]
@@ -446,17 +674,7 @@ for {set round 1} {$round <= 3} {incr round} {
     $diode setPlacementStatus PLACED
     lappend diodes $diode
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize $diodes
   global_connect
   foreach net_name $new_antennas {
     set net [$block findNet $net_name]
@@ -513,7 +731,9 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 note "ECO site: [format %.1f $density_before]% dense before, [format %.1f [site_density]]% after"
-note "cells added: [llength $eco_added] in all, removed: [llength $eco_removed]"
+set diode_count [llength [lsearch -all [lmap inst $eco_added {[$inst getMaster] getType}] CORE_ANTENNACELL]]
+note "cells added: [llength $eco_added] in all, [expr {[llength $eco_added] - $diode_count}] without the\
+  $diode_count antenna diodes ([llength $repair_added] of them by repair), removed: [llength $eco_removed]"
 
 # Proof of the patched database against the reference at every compared pin
 read_drivers base $block
@@ -549,7 +769,10 @@ foreach flop $flops {
 foreach pair $changed {
   lappend new_pins {*}[get_pins [lindex $pair 0]]
 }
-foreach {check corner} {max slow min slow min fast} {
+foreach pin $scan_pins {
+  lappend new_pins {*}[get_pins $pin]
+}
+foreach {check corner} {max slow max fast min slow min fast} {
   set worst 1e9
   foreach path [find_timing_paths -to $new_pins -path_delay $check -corner $corner -sort_by_slack -group_path_count 1] {
     set worst [expr {min($worst, [$path slack] * 1e9)}]

@@ -134,27 +134,55 @@ proc write_chains {path chains} {
   close $file
 }
 
-# A new flop goes in ahead of the nearest flop of a chain of its domain, at least eight
-# places from either end and never behind a synchroniser's first stage. It takes over
-# that flop's scan input, and the flop reads the new one's output.
+# A new flop goes in ahead of a flop of a chain of its domain, at least eight places from
+# either end and never behind a synchroniser's first stage. Of the chains that keep the
+# domain's lengths within two flops of each other, it takes the place with the shortest scan
+# wire from the driver of that flop's scan input through the new flop to that flop. It takes
+# over that flop's scan input, and the flop reads the new one's output.
+proc scan_driver_point {member} {
+  set net [[$member findITerm SCD] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [inst_centre [$iterm getInst]]
+    }
+  }
+  return [inst_centre $member]
+}
+
 proc stitch {chains flop domain} {
   set block [ord::get_db_block]
   set point [inst_centre $flop]
+  set lengths {}
+  foreach chain $chains {
+    if {[lindex $chain 1] eq $domain} {
+      lappend lengths [llength [lindex $chain 4]]
+    }
+  }
   set best ""
-  set best_distance 1e18
+  set best_cost 1e18
   foreach chain $chains {
     lassign $chain index chain_domain input output members
     if {$chain_domain ne $domain} {
       continue
     }
+    set grown [llength $members]
+    set others [lreplace $lengths [lsearch $lengths $grown] [lsearch $lengths $grown] [expr {$grown + 1}]]
+    if {[tcl::mathfunc::max {*}$others] - [tcl::mathfunc::min {*}$others] > 2} {
+      continue
+    }
     for {set position 8} {$position < [llength $members] - 8} {incr position} {
-      set member [$block findInst [lindex $members $position]]
       if {[string match *.first_stage* [lindex $members [expr {$position - 1}]]]} {
         continue
       }
-      set gap [distance [inst_centre $member] $point]
-      if {$gap < $best_distance} {
-        set best_distance $gap
+      set member [$block findInst [lindex $members $position]]
+      set member_point [inst_centre $member]
+      if {[distance $member_point $point] > $best_cost} {
+        continue
+      }
+      set driver_point [scan_driver_point $member]
+      set cost [expr {[distance $driver_point $point] + [distance $point $member_point]}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
         set best [list $index $position $member]
       }
     }
@@ -176,7 +204,8 @@ proc stitch {chains flop domain} {
 }
 
 # Each input of a new cell moves to the copy of its net (the same key) whose driver is
-# nearest, so that it leaves buffer trees at their nearest leaf
+# nearest, so that it leaves buffer trees at their nearest leaf. Copies behind hold delay
+# cells are passed over, since their slow edges are meant for scan inputs only.
 proc nearest_copies {cells} {
   global base_nets_of base_key
   set block [ord::get_db_block]
@@ -202,6 +231,10 @@ proc nearest_copies {cells} {
           continue
         }
         foreach other [$copy getITerms] {
+          if {[string match dly* [cell_class [[$other getInst] getMaster]]]
+              || [string match clkdly* [cell_class [[$other getInst] getMaster]]]} {
+            continue
+          }
           if {[$other isOutputSignal] && [distance [inst_centre [$other getInst]] $point] < $best_distance} {
             set best_distance [distance [inst_centre [$other getInst]] $point]
             set best $copy

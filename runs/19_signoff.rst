@@ -143,9 +143,53 @@ commit 7b722f7, which is known to fail sign-off (run 17). It was stopped
 there to free the machine for the sign-off rerun below, so this run has no
 ECO revision.
 
+The script was reworked at the same time, in trials on run 18's final
+database (4 threads). The changes, now in ``flow/eco.tcl`` and
+``flow/eco_hookup.tcl``, answer the faults of run 17's ECO:
+
+- New gates go to their force-directed targets, and only the gather's new
+  flops are pulled into the ECO site (63 of the 131 cells land in it). A
+  gate drawn into the site away from its loads had driven up to 3.5 ns of
+  slew on the placement estimate.
+- A new flop joins a chain only where the clk_core chains stay within two
+  flops of each other, at the position with the shortest scan wire.
+- Before routing, the ECO's nets are repaired with every other cell and
+  net held: drivers that miss slew or load are sized up, then
+  ``repair_design`` and ``repair_timing`` (hold margin 0.01 ns) add what
+  is still needed.
+- Each legalized new cell keeps a free site on either side.
+
+One trial (trial 6) reported::
+
+    cells added: 131 (8 flops), removed: 114
+    placement: 131 new cells, 63 of them in the ECO site, 0 cells moved, new cells at most 47.659 um from their targets
+    scan chain lengths: 836/838/838/838/838/838/836/87
+    sizing: 39 new and 26 old drivers sized up
+    repair: 10 cells added (9 buffers, 1 hold), 46 of the ECO's cells and 0 old cells resized
+    nets rerouted: 482, routing violations: 0 on them, 0 in all
+
+That is 141 added cells (the goal allows 150) and 22 moved, against 159
+added with run 17's placement and plain repair. Its router went from
+7,363 violations to zero in 14 iterations, and the script then stopped on
+a fault in its report line, since fixed, before it wrote the database. No
+trial of the reworked script reached a final database or sign-off in this
+session. Two things remain open in it. First, the detailed route stopped
+on ``u_regs.coef_word[16].value[11]/RESET_B`` without an access point
+(DRT-1231) in every trial on run 18's database, though the pin is far from
+the change and its own access points are intact; the same-session retry
+that the script makes after clearing that net's wire starts from the
+aborted router's state and stalls near 5,200 violations. Trials 6 and 7
+went past it only with that flop mirrored in place by hand, which the
+script does not do. Second, two old nets that gained new loads stay near
+the slew limit on the placement estimate (0.81 and 0.76 ns against 0.75),
+since held nets cannot be buffered.
+
 Sign-off rerun
 --------------
 
 With run 18's clock-slew row removed from ``signoff/pending`` and the views
 committed with their ``[[rebuilt]]`` entries, ``signoff run
 signoff/rmf.toml`` was run again on this run's build.
+The verdict was SIGNOFF OPEN: 29 checks pass, among them rebuilt (all nine
+committed views equal the fresh ones) and clocks, and antenna and electrical
+stay open with the figures above.

@@ -18,15 +18,16 @@ last change to `rtl/`, and the outline is frozen at 2,632.96 x 1,316.48 um
 signoff` in a clean checkout of commit 7b722f7 whose routed repair stage ran
 the script of commit 511a1d7 (see [runs/](runs/runs.rst)). It passes setup,
 hold, port skew, clock-pin slew, routing, LVS, DRC, IR drop, equivalence,
-the rtl check and the benches. It misses on one antenna net, slew (98 pins
-at ss, all but one under 0.93 ns against 0.75 ns) and four SRAM read pins
-over their load. Each miss is a row of `signoff/pending` with its figure
-and cause.
+the rtl check, the benches and the committed views. Run again with the
+pending rows brought up to date, it ends SIGNOFF OPEN: it misses on one
+antenna net, slew (98 pins at ss, all but one under 0.93 ns against 0.75
+ns) and four SRAM read pins over their load. Each miss is a row of
+`signoff/pending` with its figure and cause.
 
 | Revision | Status | Source |
 |---|---|---|
-| Base (ID revision 0x01, ships) | SIGNOFF OPEN on antenna (1 net), slew (98 pins) and SRAM loads (4 pins); 26 checks pass | run 19 |
-| Clip guard ECO (ID revision 0x02) | patches, model, bench, mutants and coverage pass in CI; the database ECO was last signed off on run 17's base and failed there (setup, slew, chains); the improved script of this commit routed to zero on run 18's base in a trial but has no sign-off | runs 17 and 19 |
+| Base (ID revision 0x01, ships) | SIGNOFF OPEN on antenna (1 net), slew (98 pins) and SRAM loads (4 pins); 29 checks pass | run 19 |
+| Clip guard ECO (ID revision 0x02) | patches, model, bench, mutants and coverage pass in CI; the database ECO was last signed off on run 17's base and failed there (setup, slew, chains); the reworked script of this commit added 141 cells and routed to zero in a trial on run 18's base, with one flop mirrored by hand, and has no sign-off | runs 17 and 19 |
 
 ## Targets and results
 
@@ -62,7 +63,7 @@ pins are estimates.
 | Netlist against RTL | | pass | run 19 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | run 19 |
 | Coverage | 90% of lines and branches | 99.1% and 97.7% | run 19 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 18's stale clock-slew row (26 checks pass; antenna and electrical open); OPEN once the row is removed | run 19 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, antenna and electrical open (the run itself failed only on run 18's stale clock-slew row, and was run again without it) | run 19 |
 
 Cell counts are far above the planned 36,000 because the mapping averages
 6.5 um2 a cell. `DOPPLER_REFS` is 3, the accepted value (3 to 8) that comes
@@ -177,12 +178,15 @@ figure and cause. In short:
   integration notes). The trunk from the west pin takes 4.4 ns of it on
   average, and the registers behind clock gates see 0.7 ns more than the
   ungated ones.
-- Clip guard ECO: `flow/eco.tcl` of commit 7b722f7 was last signed off on
-  run 17's base and failed there (setup -7.05 ns on the STATUS read path,
-  662 slew misses, chains 3 and 6 flops longer). Run 19 has no ECO
-  revision. The script is being reworked (sizing and repair of the ECO's
-  own nets, balanced stitching, gates placed at their targets); see the
-  ECO section of run 19's record for the state of that work.
+- Clip guard ECO: the script of commit 7b722f7 was last signed off on run
+  17's base and failed there (setup -7.05 ns on the STATUS read path, 662
+  slew misses, chains 3 and 6 flops longer). Run 19 has no ECO revision.
+  The script is reworked (gates at their targets, balanced stitching,
+  sizing and repair of the ECO's own nets): 141 added cells and a route to
+  zero in a trial on run 18's base, but no final database or sign-off yet.
+  On run 18's base the router stopped on a pin far from the change
+  (DRT-1231), and the script's retry in the same session stalls, so that
+  trial went on only with the flop mirrored by hand (run 19 record).
 - `+test=resets` checks the register port's 15-cycle hold-off after a core
   reset (acknowledged 352 ns after `rst_core_n` rises). The plan does not say
   from which edge the 15 cycles count, so the bench checks only the bound
