@@ -67,8 +67,10 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_report.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/place_report.tcl
 export TNS_END_PERCENT = 100
 # Slew and capacitance margins for every repair_design, so that the antenna diodes and the
-# router's detours do not take the pins over their limits
-export SLEW_MARGIN = 20
+# router's detours do not take the pins over their limits. Run 19 left 98 pins over the
+# slew limit at ss after routing, most of them diodes on long nets; with 20% the placement
+# repair leaves nets that the diodes then take over, so the slew margin is 50%.
+export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
 
 # Clock tree
