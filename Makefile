@@ -168,17 +168,22 @@ ROUTE_ECO_INPUTS := $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_1_grt.sdc \
   fill_prepare.tcl)
 
 $(SUMS)/route_eco.sum: $(RESULTS)/5_2_route_drt.odb FORCE
-	$(call checksum,$(ROUTE_ECO_INPUTS),ROUTE_ECO=$(ROUTE_ECO),Detailed routing)
+	$(call checksum,$(ROUTE_ECO_INPUTS),ROUTE_ECO=$(ROUTE_ECO) $(RCX_RULES_slow) $(RCX_RULES_fast),Detailed routing)
 
 # ROUTE_ECO=0 skips the repair stage and keeps the router's database
 ROUTE_ECO ?= 1
+# The kit's extraction rules for the repair stage's two corners (route_eco_rcx.tcl)
+export RCX_RULES_slow := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export RCX_RULES_fast := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 $(RESULTS)/5_route.odb: $(SUMS)/route_eco.sum
 ifeq ($(ROUTE_ECO),1)
-	ODB=$(RESULTS)/5_2_route_drt.odb SPEF=$(RESULTS)/5_2_route_drt.spef \
-	  RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
-	  openroad -no_init -exit -threads $(THREADS) $(PROJECT_DIR)/flow/route_eco_rcx.tcl > $(LOGS)/5_2_route_eco_rcx.log 2>&1 \
-	  || { tail -5 $(LOGS)/5_2_route_eco_rcx.log; exit 1; }
+	for corner in slow fast; do \
+	  ODB=$(RESULTS)/5_2_route_drt.odb SPEF=$(RESULTS)/5_2_route_drt_$$corner.spef \
+	    RCX_RULES=$(RCX_RULES_$$corner) \
+	    openroad -no_init -exit -threads $(THREADS) $(PROJECT_DIR)/flow/route_eco_rcx.tcl > $(LOGS)/5_2_route_eco_rcx_$$corner.log 2>&1 \
+	    || { tail -5 $(LOGS)/5_2_route_eco_rcx_$$corner.log; exit 1; }; \
+	done
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(PROJECT_DIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run
 	@cat $(REPORTS)/route_eco.rpt
 else
@@ -296,8 +301,18 @@ eco: eco-sources
 	$(MAKE) --no-print-directory gds VARIANT=base
 	$(MAKE) --no-print-directory eco-layout VARIANT=eco
 
+# A run whose router stops on a pin without access (DRT-1231) lists that pin's cell in
+# ECO_FLIP_FILE and fails; the ECO then runs again in a new session with those cells
+# mirrored (flow/eco.tcl), three runs at most.
+ECO_FLIP_FILE := $(FLOW_DIR)/objects/sky130hd/rmf/eco/flip.txt
+
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_INPUTS)
-	$(ORFS) NUM_CORES=4 RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	mkdir -p $(dir $(ECO_FLIP_FILE)) && rm -f $(ECO_FLIP_FILE)
+	for attempt in 1 2 3; do \
+	  $(ORFS) NUM_CORES=4 RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_FLIP_FILE=$(ECO_FLIP_FILE) run && break; \
+	  grep -q "FLW-1026" $(FLOW_DIR)/logs/sky130hd/rmf/eco/6_eco.log && [ $$attempt -lt 3 ] || exit 1; \
+	  echo "eco: run $$attempt stopped on pins without access, again with mirrored cells: $$(cat $(ECO_FLIP_FILE))"; \
+	done
 	@cat $(FLOW_DIR)/reports/sky130hd/rmf/eco/eco.rpt
 
 .PHONY: eco-layout

@@ -67,10 +67,11 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_report.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/place_report.tcl
 export TNS_END_PERCENT = 100
 # Slew and capacitance margins for every repair_design, so that the antenna diodes and the
-# router's detours do not take the pins over their limits. Run 19 left 98 pins over the
-# slew limit at ss after routing, most of them diodes on long nets; with 20% the placement
-# repair leaves nets that the diodes then take over, so the slew margin is 50%.
-export SLEW_MARGIN = 50
+# router's detours do not take the pins over their limits. At a slew margin of 50% the
+# placement's repair_design (3_4_place_resized) stopped on signal 11 a third of the way
+# through the nets (run 20's first start), so the margin stays at 20% and the routed repair
+# stage (route_eco.tcl) takes the rest on the kit's slow-corner extraction.
+export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # Clock tree

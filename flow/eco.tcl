@@ -566,7 +566,37 @@ foreach inst $repair_added {
 }
 legalize [concat $eco_added $old_sized]
 check_placement -verbose
-note "placement after repair: [llength $eco_added] new cells, [moved_cells] cells moved"
+
+# Cells mirrored about their vertical axis, from the list that an earlier attempt's router
+# wrote (ECO_FLIP_FILE). On run 18's base the router stopped on the RESET_B pin of an old
+# flop beside the new cells (DRT-1231: no access point), and routing again in the same
+# session, with that net's wire removed, stalled near 5,200 violations; the whole ECO run
+# again with that flop mirrored in place routed to zero. A mirrored cell keeps its box and
+# row, and its nets are routed again.
+set flipped 0
+if {[info exists ::env(ECO_FLIP_FILE)] && [file exists $::env(ECO_FLIP_FILE)]} {
+  set flip_file [open $::env(ECO_FLIP_FILE)]
+  set flip_names [lsort -unique [split [string trim [read $flip_file]] \n]]
+  close $flip_file
+  foreach name $flip_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 1028 "$::env(ECO_FLIP_FILE) names $name, which is not in the design"
+    }
+    set box [$inst getBBox]
+    set corner [list [$box xMin] [$box yMin]]
+    set orient [$inst getOrient]
+    $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+    set shifted [$inst getBBox]
+    $inst setLocation [expr {[lindex [$inst getLocation] 0] + [lindex $corner 0] - [$shifted xMin]}] \
+      [expr {[lindex [$inst getLocation] 1] + [lindex $corner 1] - [$shifted yMin]}]
+    touch_cell_nets [list $inst]
+    note "mirrored in place: $name ($orient to [$inst getOrient])"
+    incr flipped
+  }
+}
+check_placement -verbose
+note "placement after repair: [llength $eco_added] new cells, [moved_cells] cells moved, $flipped of them mirrored"
 
 # Nets to route again: every net on a new or resized cell, and those that lost a pin
 global_connect
@@ -585,39 +615,38 @@ foreach name [dict keys $eco_touched] {
 global_route -end_incremental -allow_congestion
 
 # Detailed routing
-# The router can stop on a pin without an access point (DRT-1231) on a net beside the
-# change. That net's wire is removed too, from the pin named in the log, and the route
-# runs again. The log is the one that the Makefile names for this step.
+# The router can stop on a pin without an access point (DRT-1231) on an old cell beside
+# the change. Routing again in this session stalled (see above), so the cells of the pins
+# that the log names are added to ECO_FLIP_FILE and the run stops; the Makefile runs the
+# ECO again in a new session, which mirrors them. The log is the one that the Makefile
+# names for this step.
 proc route_touched {} {
-  global block touched
+  global block
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} {
-      return
-    }
-    if {$attempt == 10} {
-      utl::error FLW 1026 "detailed route stopped $attempt times, last on: $message"
-    }
-    flush stdout
-    after 2000
-    set file [open $::env(LOG_DIR)/6_eco.log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-    close $file
-    set cleared 0
-    foreach {match pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-        lappend touched [$iterm getNet]
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-        incr cleared
-      }
-    }
-    if {!$cleared} {
-      utl::error FLW 1027 "detailed route stopped ($message), and no wire was left to clear"
-    }
-    utl::warn FLW 1023 "detailed route stopped ($message): $cleared wires cleared, attempt [expr {$attempt + 1}]"
+  if {![catch {detailed_route {*}$route_args} message]} {
+    return
   }
+  flush stdout
+  after 2000
+  set file [open $::env(LOG_DIR)/6_eco.log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+  close $file
+  set names {}
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL"} {
+      lappend names [[$iterm getInst] getName]
+    }
+  }
+  if {![llength $names] || ![info exists ::env(ECO_FLIP_FILE)]} {
+    utl::error FLW 1027 "detailed route stopped ($message), and no pin without access was named"
+  }
+  set flip_file [open $::env(ECO_FLIP_FILE) a]
+  puts $flip_file [join [lsort -unique $names] \n]
+  close $flip_file
+  utl::error FLW 1026 "detailed route stopped on pins without access ([join [lsort -unique $names]]),\
+    listed in $::env(ECO_FLIP_FILE) to be mirrored in a new run"
 }
 route_touched
 

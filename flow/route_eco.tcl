@@ -266,18 +266,31 @@ proc repair_round {round} {
   note "round $round: [expr {[count_diodes] - $diodes_before}] diodes added"
 }
 
-# First round on the router's own extraction (route_eco_rcx.tcl, a session of its own,
-# since extraction here would reorder the wires that the router must read back)
-read_spef $::env(RESULTS_DIR)/5_2_route_drt.spef
+# Parasitics at each corner with the kit's rules for it, extracted in a session of its own
+# (route_eco_rcx.tcl), since extraction here would reorder the wires that the router must
+# read back
+proc read_corners {stem} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
+  }
+}
+proc extract_corners {stem} {
+  foreach corner {slow fast} {
+    exec env ODB=$::env(RESULTS_DIR)/$stem.odb SPEF=$::env(RESULTS_DIR)/${stem}_$corner.spef \
+      RCX_RULES=$::env(RCX_RULES_$corner) openroad -no_init -exit $::env(PROJECT_DIR)/flow/route_eco_rcx.tcl \
+      > $::env(LOG_DIR)/${stem}_rcx_$corner.log 2>@1
+  }
+}
+
+# First round on the router's database, extracted before this session (Makefile)
+read_corners 5_2_route_drt
 timing_summary "routed"
 repair_round 1
 
-# Second round on a new extraction, made in a session of its own for the same reason
+# Second round on a new extraction
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco1.odb
-exec env ODB=$::env(RESULTS_DIR)/5_2_route_eco1.odb SPEF=$::env(RESULTS_DIR)/5_2_route_eco1.spef \
-  RCX_RULES=$::env(RCX_RULES) openroad -no_init -exit $::env(PROJECT_DIR)/flow/route_eco_rcx.tcl \
-  > $::env(LOG_DIR)/5_2_route_eco1_rcx.log 2>@1
-read_spef $::env(RESULTS_DIR)/5_2_route_eco1.spef
+extract_corners 5_2_route_eco1
+read_corners 5_2_route_eco1
 if {[timing_summary "after round 1"]} {
   repair_round 2
 }
