@@ -179,8 +179,8 @@ export RCX_RULES_fast := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sk
 $(RESULTS)/5_route.odb: $(SUMS)/route_eco.sum
 ifeq ($(ROUTE_ECO),1)
 	for corner in slow fast; do \
-	  ODB=$(RESULTS)/5_2_route_drt.odb SPEF=$(RESULTS)/5_2_route_drt_$$corner.spef \
-	    RCX_RULES=$(RCX_RULES_$$corner) \
+	  rules=$$(if [ $$corner = slow ]; then echo $(RCX_RULES_slow); else echo $(RCX_RULES_fast); fi); \
+	  ODB=$(RESULTS)/5_2_route_drt.odb SPEF=$(RESULTS)/5_2_route_drt_$$corner.spef RCX_RULES=$$rules \
 	    openroad -no_init -exit -threads $(THREADS) $(PROJECT_DIR)/flow/route_eco_rcx.tcl > $(LOGS)/5_2_route_eco_rcx_$$corner.log 2>&1 \
 	    || { tail -5 $(LOGS)/5_2_route_eco_rcx_$$corner.log; exit 1; }; \
 	done

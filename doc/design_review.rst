@@ -14,9 +14,9 @@ Rows R25 to R32 come from the first whole sign-off run of the frozen design
 (run 11), one for each class of miss, R33 from a replay case written after
 RTL freeze, R34 from tracing the rtl check's misses, R35 and R36 from runs 15
 and 16, R37 and R38 from run 17's sign-off, R39 and R40 from run 18's
-sign-off, E1 to E5 from a reading of the clip guard ECO plan against the
-requirements and the RTL where it attaches, and E6 and E7 from run 17's ECO
-revision.
+sign-off, R41 from run 19's, E1 to E5 from a reading of the clip guard ECO plan against the
+requirements and the RTL where it attaches, E6 and E7 from run 17's ECO
+revision, and E8 from the ECO trials on runs 18 and 19.
 
 The last column names the run that covers each row. Directed bench runs are
 named by their ``+test`` argument, and replays of the reference model's cases
@@ -447,6 +447,25 @@ the README, not here.
        stalled at about 8,200 violations on run 18's database.
      - Open. Run 19: antennas 25 to 1 net, slew 105 to 98 pins, SRAM
        loads 3 to 4 pins.
+   * - R41
+     - The routed repair stage of run 19 repaired on the platform's single
+       extraction, which carries no cut resistance and reads lighter than
+       sign-off's slow corner: the stage counted 106 slew pins on the routed
+       database, and sign-off still counted 98 after its two rounds, most of
+       them antenna diodes.
+     - serious
+     - The stage extracts each corner with the kit's own rules (max for the
+       slow corner, min for the fast one) and the kit's cut resistances, in
+       a session of its own for each, and reads them by corner
+       (``flow/route_eco_rcx.tcl``). A placement and global-route slew margin
+       of 50% was tried first: repair_design stopped on signal 11 in
+       3_4_place_resized (run 20's first start), so that margin stays at
+       20%. In a trial of the stage on run 19's routed database (3 threads)
+       it saw 176 slew pins before repair, and sign-off of the result found
+       no antenna net, 63 slew pins at ss (worst 1.272 ns, a wire buffer on
+       a detoured net) and 2 at tt, the same 4 SRAM read pins over their
+       load, setup +0.285 ns and hold +0.031 ns.
+     - run 20
    * - E1
      - CLIP as a sticky RW1C bit blames map N for clipping in map N+1, since
        about 1,040 cells of map N+1 pass the compare before map N's last word
@@ -506,3 +525,16 @@ the README, not here.
        two flops, at the position with the shortest scan wire
        (``flow/eco_hookup.tcl``). The trial gave 836/838/838/838/838/838/836.
      - Open: floorplan check of the next ECO revision.
+   * - E8
+     - On run 18's and run 19's bases the ECO's router stops on the RESET_B
+       pin of ``u_regs.coef_word[16].value[11]``, an old flop beside the new
+       cells (DRT-1231: no access point). Routing again in the same session
+       with that net's wire removed did not converge (run 19's base: 5,622
+       violations through all 30 iterations).
+     - serious
+     - The stopped run lists the cell of each such pin and fails, and the
+       Makefile runs the ECO again in a new session with those cells
+       mirrored in place (three runs at most, ``flow/eco.tcl``).
+     - Open. On run 19's base the second run mirrored the flop and routed
+       past the pin, then held at 66 met1 and met2 violations through the
+       router's later iterations, and was stopped.
