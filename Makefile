@@ -303,13 +303,18 @@ eco: eco-sources
 
 # A run whose router stops on a pin without access (DRT-1231) lists that pin's cell in
 # ECO_FLIP_FILE and fails; the ECO then runs again in a new session with those cells
-# mirrored (flow/eco.tcl), three runs at most.
+# mirrored (flow/eco.tcl), three runs at most. The ECO's routes end at the tenth
+# iteration: on run 19's base the first route held at 66 violations from the seventh
+# iteration on, through 12-minute stubborn-tile iterations, where a route ending at the
+# tenth left one violation, which flow/eco.tcl then routes again.
+ECO_ROUTE_END_ITERATION := 10
 ECO_FLIP_FILE := $(FLOW_DIR)/objects/sky130hd/rmf/eco/flip.txt
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_INPUTS)
 	mkdir -p $(dir $(ECO_FLIP_FILE)) && rm -f $(ECO_FLIP_FILE)
 	for attempt in 1 2 3; do \
-	  $(ORFS) NUM_CORES=4 RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_FLIP_FILE=$(ECO_FLIP_FILE) run && break; \
+	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_FLIP_FILE=$(ECO_FLIP_FILE) \
+	    DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) run && break; \
 	  grep -q "FLW-1026" $(FLOW_DIR)/logs/sky130hd/rmf/eco/6_eco.log && [ $$attempt -lt 3 ] || exit 1; \
 	  echo "eco: run $$attempt stopped on pins without access, again with mirrored cells: $$(cat $(ECO_FLIP_FILE))"; \
 	done

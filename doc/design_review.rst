@@ -534,7 +534,11 @@ the README, not here.
      - serious
      - The stopped run lists the cell of each such pin and fails, and the
        Makefile runs the ECO again in a new session with those cells
-       mirrored in place (three runs at most, ``flow/eco.tcl``).
-     - Open. On run 19's base the second run mirrored the flop and routed
-       past the pin, then held at 66 met1 and met2 violations through the
-       router's later iterations, and was stopped.
+       mirrored in place (three runs at most, ``flow/eco.tcl``). On run 19's
+       base the second run mirrored the flop and routed past the pin, then
+       held at 66 met1 and met2 violations from the seventh iteration
+       through 12-minute stubborn-tile iterations. A route that ends at the
+       tenth iteration left one short (a rerouted signal on a rail), so the
+       ECO's routes end there, and the nets that the router's report still
+       names are routed again, twice at most.
+     - run 20's ECO revision

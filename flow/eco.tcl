@@ -620,13 +620,56 @@ global_route -end_incremental -allow_congestion
 # that the log names are added to ECO_FLIP_FILE and the run stops; the Makefile runs the
 # ECO again in a new session, which mirrors them. The log is the one that the Makefile
 # names for this step.
+#
+# Violations that the router leaves (on run 19's base: one met1 short between a rerouted
+# signal and a rail, after the first route and again after the antenna round) are routed
+# once more: the wires of the signal nets that the report names are removed and routed
+# again, twice at most.
 proc route_touched {} {
-  global block
-  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+  global block touched
+  set drc_path $::env(REPORTS_DIR)/6_eco_drc.rpt
+  set route_args [list -output_drc $drc_path \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  if {![catch {detailed_route {*}$route_args} message]} {
-    return
+  for {set again 0} {$again <= 2} {incr again} {
+    file delete $drc_path
+    if {[catch {detailed_route {*}$route_args} message]} {
+      route_stopped $message
+    }
+    set text ""
+    if {[file exists $drc_path]} {
+      set file [open $drc_path]
+      set text [read $file]
+      close $file
+    }
+    set nets [dict create]
+    foreach {match sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+      foreach source $sources {
+        if {[string match net:* $source]} {
+          set net [$block findNet [string range $source 4 end]]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+    if {![dict size $nets] || $again == 2} {
+      return
+    }
+    utl::warn FLW 1029 "[regexp -all {violation type} $text] routing violations left on\
+      [dict size $nets] signal nets: their wires are removed and routed again"
+    global_route -start_incremental
+    dict for {name net} $nets {
+      lappend touched $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -allow_congestion
   }
+}
+
+proc route_stopped {message} {
+  global block
   flush stdout
   after 2000
   set file [open $::env(LOG_DIR)/6_eco.log]
