@@ -198,14 +198,14 @@ treat the two clocks as asynchronous too.
 
 The ``clk_core`` tree is built inside the block and starts at a clock buffer
 beside the clock port. Its mean insertion delay over the registers, which
-every port budget counts from, on the routed layout of run 19 (clean
-checkout of commit 7b722f7, sign-off parasitics) was:
+every port budget counts from, on the routed layout of run 20 (clean
+checkout of commit 5be4b81, sign-off parasitics) was:
 
 ==============  ============  ============
 Corner          ``clk_core``  ``clk_reg``
 ==============  ============  ============
-ss_100C_1v60    5.60 ns       2.33 ns
-tt_025C_1v80    3.12 ns       1.33 ns
+ss_100C_1v60    5.60 ns       2.34 ns
+tt_025C_1v80    3.12 ns       1.34 ns
 ff_n40C_1v95    2.06 ns       0.89 ns
 ==============  ============  ============
 
@@ -225,26 +225,26 @@ If they see it later, the difference comes off the 5.0 ns, and if they see
 it earlier, it comes off the hold margin, since the minimum input delay is 0.
 Sign-off holds the block's port registers, the scan chain ends among
 them, within 0.5 ns of the mean arrival over all the clock's registers
-(0.443 ns at ss in run 19).
+(0.452 ns at ss in run 20).
 
 ``make clock-latency`` also splits the latency of every ``clk_core`` register
-by segment. On run 19's final database at ss, in ns:
+by segment. On run 20's final database at ss, in ns:
 
 =============================  =======  =======  =======
 Segment                        Minimum  Mean     Maximum
 =============================  =======  =======  =======
-Trunk from the west pin         3.708    4.411    6.233
+Trunk from the west pin         3.709    4.411    6.226
 Clock gate                      0.000    0.283    0.435
-Buffers below the gate          0.000    1.182    2.726
-Leaf wire                       0.000    0.002    0.021
-Register clock pin              4.710    5.878    7.132
+Buffers below the gate          0.000    1.182    2.729
+Leaf wire                       0.000    0.002    0.019
+Register clock pin              4.688    5.879    7.144
 =============================  =======  =======  =======
 
 Of the 5,854 ``clk_core`` registers, 5,034 sit behind a clock gate (mean
-5.98 ns) and 820 are ungated (mean 5.27 ns). The 18 SRAM clock pins see
-5.20 to 6.74 ns. At tt the register clock pins see 2.65 to 3.95 ns (mean
+5.98 ns) and 820 are ungated (mean 5.26 ns). The 18 SRAM clock pins see
+5.18 to 6.73 ns. At tt the register clock pins see 2.64 to 3.96 ns (mean
 3.28 ns), and at ff 1.76 to 2.59 ns (mean 2.17 ns). No register clock pin
-sees more than 127 ps of slew at tt (run 19).
+sees more than 127 ps of slew at tt (run 20).
 
 In run 11 the port drove about 1.3 mm of wire to the tree's root near the
 centre of the block, which took about 1.0 ns with the buf_4 driving cell of

@@ -228,6 +228,16 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - 0 router violations; DRC clean
      - 68,991 with the taps
      - 543,374 um2 of cells, 48.1% of the area left by macros and halos
+   * - 20
+     - commit 5be4b81, clean checkout, routed repair on the kit's corner extraction (R41); resumed at the repair stage under e59d168
+     - sign-off (SIGNOFF FAIL on run 19's stale antenna row and views; open electrical)
+     - +0.285
+     - 0
+     - +0.031
+     - 0 (all 50 extra iterations and a second round)
+     - 0 router violations; DRC clean
+     - 68,970 with the taps
+     - 543,239 um2 of cells, 48.1% of the area left by macros and halos
 
 Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``03_placed.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
@@ -235,5 +245,5 @@ Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``09_detailed_route.rst``, ``10_band_halos.rst``, ``11_signoff.rst``,
 ``12_routed.rst``, ``13_signoff.rst``, ``14_detailed_route.rst``,
 ``15_global_route.rst``, ``16_detailed_route.rst``,
-``16_clip_guard_trial.rst``, ``17_signoff.rst``, ``18_signoff.rst`` and
-``19_signoff.rst``.
+``16_clip_guard_trial.rst``, ``17_signoff.rst``, ``18_signoff.rst``,
+``19_signoff.rst`` and ``20_signoff.rst``.

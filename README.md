@@ -10,29 +10,28 @@ per `clk_core` cycle (80 MHz), 1,046 cycles after its long-range cell arrived.
 The block is flat in sky130hd, with nine SRAM macros: four tile banks, four
 line-delay memories and the gain table.
 
-![Routed layout, run 19](runs/19_routed.png)
+![Routed layout, run 20](runs/20_routed.png)
 
 The design is not signed off. RTL freeze is declared at commit 83f6c19, the
 last change to `rtl/`, and the outline is frozen at 2,632.96 x 1,316.48 um
-(the plan's Outline section). The latest sign-off is run 19's, `make
-signoff` in a clean checkout of commit 7b722f7 whose routed repair stage ran
-the script of commit 511a1d7 (see [runs/](runs/runs.rst)). It passes setup,
-hold, port skew, clock-pin slew, routing, LVS, DRC, IR drop, equivalence,
-the rtl check, the benches and the committed views. Run again with the
-pending rows brought up to date, it ends SIGNOFF OPEN: it misses on one
-antenna net, slew (98 pins at ss, all but one under 0.93 ns against 0.75
-ns) and four SRAM read pins over their load. Each miss is a row of
-`signoff/pending` with its figure and cause.
+(the plan's Outline section). The latest sign-off is run 20's: `make
+signoff` in a clean checkout of commit 5be4b81, resumed at the routed repair
+stage under commit e59d168 after a Makefile fault stopped it there (see
+[runs/](runs/runs.rst)). It passes setup, hold, port skew, clock-pin slew,
+antennas, routing, LVS, DRC, IR drop, equivalence, the rtl check and the
+benches. It misses on slew (63 pins at ss and 2 at tt, worst 1.272 ns
+against 0.75 ns) and on four SRAM read pins over their load. Each miss is a
+row of `signoff/pending` with its figure and cause.
 
 | Revision | Status | Source |
 |---|---|---|
-| Base (ID revision 0x01, ships) | SIGNOFF OPEN on antenna (1 net), slew (98 pins) and SRAM loads (4 pins); 29 checks pass | run 19 |
-| Clip guard ECO (ID revision 0x02) | patches, model, bench, mutants and coverage pass in CI; the database ECO was last signed off on run 17's base and failed there (setup, slew, chains); the reworked script of this commit added 141 cells and routed to zero in a trial on run 18's base, with one flop mirrored by hand, and has no sign-off | runs 17 and 19 |
+| Base (ID revision 0x01, ships) | SIGNOFF OPEN on slew (63 pins at ss, 2 at tt) and SRAM loads (4 pins); antennas now pass | run 20 |
+| Clip guard ECO (ID revision 0x02) | patches, model, bench, mutants and coverage pass in CI; the database ECO was last signed off on run 17's base and failed there (setup, slew, chains); the reworked script has no sign-off yet (see Open items) | runs 17 and 20 |
 
 ## Targets and results
 
-Figures from run 19 (clean checkout of commit 7b722f7, routed repair
-stage of commit 511a1d7) unless another run is named. Slack is at
+Figures from run 20 (clean checkout of commit 5be4b81, resumed at the
+routed repair stage under commit e59d168) unless another run is named. Slack is at
 ss_100C_1v60 for setup and at every corner for hold, with 5% OCV and the
 specification's uncertainties, on parasitics extracted from the routed
 layout. The SRAMs have only a typical timing view, so paths through their
@@ -40,30 +39,30 @@ pins are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core setup | 12.5 ns period, 0.4 ns uncertainty | +0.280 ns at ss (+0.188 in run 18) | run 19 |
-| Hold | 50 ps uncertainty, at every corner | +0.049 ns at ff | run 19 |
-| Port skew | port registers within 0.5 ns of the mean clock arrival | 0.443 ns at ss | run 19 |
-| Clock tree | clock-pin slew at most 150 ps at tt | 127 ps at worst, no pin over (357 ps on 32 pins in run 18); mean arrival over the clk_core registers 5.60 ns at ss | run 19 |
-| Throughput | one cell per cycle | `bench_cycles_per_cell` 1.0 | run 19 |
-| Latency | constant, at most 1,048 cycles | 1,046 in every run, spread 0 | run 19 |
-| Size | about 36,000 cells | 56,413 cells after synthesis at `DOPPLER_REFS` 3, 68,991 placed with taps; 543,374 um2 of cells | run 19 |
-| Utilization | 46% of the area left by macros and halos | 47.7% of 1,171,784 um2 (cells and taps, routed) | run 17 |
-| Outline | 2:1, long edges north and south | die 2,632.96 x 1,316.48 um (3,466,239 um2), frozen | run 19 |
-| Routing layers | met1 to met4 | no signal or supply shape on met5 | run 19 |
-| Detailed route | no violation | 0 router violations, no short, no open | run 19 |
-| DRC | none | clean | run 19 |
-| LVS | clean | clean | run 19 |
-| Antennas | none | 1 net over the ratio (25 in run 18) | run 19 |
-| Slew and load | Liberty and SDC limits | 98 pins over 0.75 ns at ss (105 in run 18), 4 SRAM read pins over their load | run 19 |
-| Static IR drop | 2% per rail, 6 mW per macro | 0.41% (7.5 mV), fed at the assumed met5 crossings | run 19 |
-| Power | | 133.9 mW on the sustained workload | run 19 |
-| Scan | full scan, seven clk_core chains and one clk_reg chain | 836/837/836/836/836/837/836 and 87 flops | run 19 |
-| ECO site | 35 +- 5% until the ECO | 34.4% on the final database | run 17 |
-| Equivalence | final netlist equal to the synthesized one | pass | run 19 |
-| Netlist against RTL | | pass | run 19 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | run 19 |
-| Coverage | 90% of lines and branches | 99.1% and 97.7% | run 19 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, antenna and electrical open (the run itself failed only on run 18's stale clock-slew row, and was run again without it) | run 19 |
+| clk_core setup | 12.5 ns period, 0.4 ns uncertainty | +0.285 ns at ss (+0.280 in run 19) | run 20 |
+| Hold | 50 ps uncertainty, at every corner | +0.031 ns at ff (+0.049 in run 19) | run 20 |
+| Port skew | port registers within 0.5 ns of the mean clock arrival | 0.452 ns at ss | run 20 |
+| Clock tree | clock-pin slew at most 150 ps at tt | 127 ps at worst, no pin over; mean arrival over the clk_core registers 5.60 ns at ss | run 20 |
+| Throughput | one cell per cycle | `bench_cycles_per_cell` 1.0 | run 20 |
+| Latency | constant, at most 1,048 cycles | 1,046 in every run, spread 0 | run 20 |
+| Size | about 36,000 cells | 56,413 cells after synthesis at `DOPPLER_REFS` 3, 68,970 placed with taps; 543,239 um2 of cells | run 20 |
+| Utilization | 46% of the area left by macros and halos | 48.1% of 1,171,784 um2 (cells and taps, routed; floorplan check fails at 46 +- 2) | run 20 |
+| Outline | 2:1, long edges north and south | die 2,632.96 x 1,316.48 um (3,466,239 um2), frozen | run 20 |
+| Routing layers | met1 to met4 | no signal or supply shape on met5 | run 20 |
+| Detailed route | no violation | 0 router violations, no short, no open | run 20 |
+| DRC | none | clean | run 20 |
+| LVS | clean | clean | run 20 |
+| Antennas | none | none (1 net in run 19) | run 20 |
+| Slew and load | Liberty and SDC limits | 63 pins over 0.75 ns at ss and 2 at tt (98 at ss in run 19), 4 SRAM read pins over their load | run 20 |
+| Static IR drop | 2% per rail, 6 mW per macro | 0.41% (7.5 mV), fed at the assumed met5 crossings | run 20 |
+| Power | | 133.9 mW on the sustained workload | run 20 |
+| Scan | full scan, seven clk_core chains and one clk_reg chain | 836/837/836/836/836/837/836 and 87 flops, shift passes | run 20 |
+| ECO site | 35 +- 5% until the ECO | 34.0% on the final database; two sample registers sized up by the routed repair lie more than 20 um outside it | run 20 |
+| Equivalence | final netlist equal to the synthesized one | pass | run 20 |
+| Netlist against RTL | | pass | run 20 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | run 20 |
+| Coverage | 90% of lines and branches | 99.1% and 97.7% | run 20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 19's stale antenna row and the old committed views; run again with both brought up to date: see the run record | run 20 |
 
 Cell counts are far above the planned 36,000 because the mapping averages
 6.5 um2 a cell. `DOPPLER_REFS` is 3, the accepted value (3 to 8) that comes
@@ -80,7 +79,7 @@ timing.
   assumed met5 mesh, clocks, modes).
 - `doc/design_review.rst`: faults found in the plan and their fixes.
 - `runs/`: the run table and a record of each run that decided something.
-- `views/base/`: the base revision's hand-off views from run 19 (generated by
+- `views/base/`: the base revision's hand-off views from run 20 (generated by
   `make views`, checked against a fresh build by sign-off).
 - `model/`: the bit-exact reference model and the generator of `tests/cases/`.
 
@@ -144,39 +143,38 @@ is needed; sign-off's clock checks still apply.
 
 ## Open items
 
-Every check that failed in run 19 is a row of `signoff/pending`, with its
+Every check that failed in run 20 is a row of `signoff/pending`, with its
 figure and cause. In short:
 
-- Clock-pin slew (review row R39) passes in run 19: dummy loads of the tree
-  builder now sit beside their drivers, far SRAM clock buffers get leaf
-  buffers of their own, and registers on branch nets get a leaf buffer.
-- Antennas: one net in run 19 (25 in run 18). The routed repair stage
-  (`flow/route_eco.tcl`, review row R40) cleared 15 of the 16 that the
-  router left, but its reroute took an SRAM address net (gain table
-  `addr1[5]`) round the crowded band, and its diodes for that net started
-  at the macro's origin rather than at the pin. The script now starts them
-  at the pin; that change has not been run.
-- Slew: 98 pins over 0.75 ns at ss in run 19 (105 in run 18), worst 1.219
-  ns on the same SRAM address pin and the rest under 0.93 ns, most of them
-  diodes on nets that took several. The repair stage works on the flow's
-  single-corner extraction, which reads lighter than sign-off's slow one,
-  and a 20% margin there made its router stall (about 8,200 violations on
-  run 18's database). The next step is a larger slew margin in the
-  placement and global routing repairs (`SLEW_MARGIN`, 20% now), which
-  needs a new run.
-- Four SRAM read pins over their load (up to 78 fF against 27.6 fF). Each
-  is a short hop to a buffer outside the halo, whose route detours at the
-  crowded pin face. The resizer's estimate sees no miss there, so repair
-  leaves them, and routing them again brought back the same detour.
-- The floorplan check fails utilization on the routed database: 48.1% of
-  the area left by macros and halos against 46 +- 2% (47.7% in run 17),
-  since diodes and the routed repair add cells. Every other item passes.
+- Antennas pass in run 20 (1 net in run 19). The routed repair stage
+  (`flow/route_eco.tcl`, review rows R40 and R41) now repairs on each
+  corner's extraction with the kit's own rules and cut resistances.
+- Slew: 63 pins over 0.75 ns at ss and 2 at tt in run 20 (98 at ss in run
+  19). The worst, 1.272 ns, is a net from a clkbuf_1 that the repair stage
+  itself inserted to a buffer 340 um away; the rest, up to 0.996 ns, are
+  inputs of placement buffers, antenna diodes and SRAM address pins on
+  long routed nets. The resizer chooses and sizes its buffers by its own
+  wire estimate, which sees neither the routed detours nor such a load. A
+  placement slew margin of 50% (`SLEW_MARGIN`) stopped `repair_design` on
+  signal 11 in `3_4_place_resized`, so it stays at 20%.
+- Four SRAM read pins over their load (up to 73.0 fF against 27.6 fF). Each
+  net is a 35 um hop from the pin face to its capture register, and its
+  route runs up to 160 um along the band above the pin face, whose
+  horizontal tracks are nearly full. The resizer's estimate sees no miss
+  there, so repair leaves them, and routing them again brought back the
+  same detour.
+- The floorplan check fails two items on the routed database: utilization,
+  48.1% of the area left by macros and halos against 46 +- 2%, since
+  diodes and the routed repair add cells; and the ECO site, since the
+  routed repair sized up two gather sample registers, which were then
+  legalized more than 20 um outside the site (it keeps its blockages on
+  the routed database). Every other item passes.
 - The first global route clears its overflow only after all its extra
-  iterations and a second round (review row R35), in run 19 as before.
+  iterations and a second round (review row R35), in run 20 as before.
 - The band between the macro rows has about as many horizontal tracks (met1
   and met3 only) as its nets need: 53% of its met1 and 79% of its met3
-  tracks across the busiest 260 um cut at global routing in run 19.
-- The clock insertion delay at the registers is 5.60 ns at ss (run 19,
+  tracks across the busiest 260 um cut at global routing in run 20.
+- The clock insertion delay at the registers is 5.60 ns at ss (run 20,
   integration notes). The trunk from the west pin takes 4.4 ns of it on
   average, and the registers behind clock gates see 0.7 ns more than the
   ungated ones.
@@ -204,6 +202,6 @@ figure and cause. In short:
   assertions run only in its unit bench (`tests/unit/back`).
 - `make scan-shift` checks chain lengths and data, not the order of the flops
   in a chain, and runs shift only, with the SRAMs as stubs.
-- The base's views are committed in `views/base` from run 19, with
+- The base's views are committed in `views/base` from run 20, with
   `[[rebuilt]]` entries. The clip guard revision has no views yet. Release
   1.0 is not declared.
