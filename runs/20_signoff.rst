@@ -131,3 +131,14 @@ two gather sample registers (``gather_samples[12]`` and
 ``gather_samples[6]``) were sized up by the repair stage and legalized more
 than 20 um outside the site, which keeps its blockages on the routed
 database. The site is 34.0% dense.
+
+Sign-off rerun
+--------------
+
+With the antenna row removed from ``signoff/pending``, the slew and load
+rows brought to this run's figures and the views of this run committed in
+``views/base``, ``signoff run signoff/rmf.toml`` was run again on this
+run's build (``build/signoff-rerun``). The verdict was SIGNOFF OPEN: 30
+checks pass, among them antenna, rebuilt (all nine committed views equal
+the fresh ones) and clocks, and electrical stays open with the figures
+above.

@@ -19,9 +19,10 @@ signoff` in a clean checkout of commit 5be4b81, resumed at the routed repair
 stage under commit e59d168 after a Makefile fault stopped it there (see
 [runs/](runs/runs.rst)). It passes setup, hold, port skew, clock-pin slew,
 antennas, routing, LVS, DRC, IR drop, equivalence, the rtl check and the
-benches. It misses on slew (63 pins at ss and 2 at tt, worst 1.272 ns
-against 0.75 ns) and on four SRAM read pins over their load. Each miss is a
-row of `signoff/pending` with its figure and cause.
+benches, and ends SIGNOFF OPEN (30 checks pass) on one class, electrical:
+slew (63 pins at ss and 2 at tt, worst 1.272 ns against 0.75 ns) and four
+SRAM read pins over their load. Each miss is a row of `signoff/pending`
+with its figure and cause.
 
 | Revision | Status | Source |
 |---|---|---|
@@ -62,7 +63,7 @@ pins are estimates.
 | Netlist against RTL | | pass | run 20 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | run 20 |
 | Coverage | 90% of lines and branches | 99.1% and 97.7% | run 20 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 19's stale antenna row and the old committed views; run again with both brought up to date: see the run record | run 20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, electrical open (the recorded run failed only on run 19's stale antenna row and the old committed views, and was run again with both brought up to date) | run 20 |
 
 Cell counts are far above the planned 36,000 because the mapping averages
 6.5 um2 a cell. `DOPPLER_REFS` is 3, the accepted value (3 to 8) that comes
