@@ -516,7 +516,10 @@ the README, not here.
        flops into the site. Before routing the ECO's own nets are sized and
        repaired with every other cell and net held (``flow/eco.tcl``). In a
        trial on run 18's base, 141 cells were added against the goal's 150.
-     - Open: no sign-off of the reworked script yet.
+     - Open. Run 20's ECO revision: 141 cells added, setup -0.908 ns at ss
+       on 3 STATUS read endpoints (-7.049 ns on 27 in run 17), 571 slew
+       pins at ss (662 in run 17), most on the gather's sample register nets
+       that gained the clip compare's loads.
    * - E7
      - The nearest chain takes each new flop, so two chains grew by three
        and six flops in run 17 and the floorplan check failed its balance.
@@ -524,7 +527,8 @@ the README, not here.
      - A new flop joins only a chain that keeps the clk_core chains within
        two flops, at the position with the shortest scan wire
        (``flow/eco_hookup.tcl``). The trial gave 836/838/838/838/838/838/836.
-     - Open: floorplan check of the next ECO revision.
+     - Floorplan check of run 20's ECO revision: chains
+       836/838/838/838/838/838/836, spread 2 (item passes).
    * - E8
      - On run 18's and run 19's bases the ECO's router stops on the RESET_B
        pin of ``u_regs.coef_word[16].value[11]``, an old flop beside the new

@@ -142,3 +142,60 @@ run's build (``build/signoff-rerun``). The verdict was SIGNOFF OPEN: 30
 checks pass, among them antenna, rebuilt (all nine committed views equal
 the fresh ones) and clocks, and electrical stays open with the figures
 above.
+
+Clip guard ECO
+--------------
+
+``make signoff`` went on to ``make signoff-eco`` on this base, with the ECO
+scripts of commit 7bbab36: a run whose router stops on a pin without access
+(DRT-1231) is run again in a new session with that pin's cell mirrored
+(review row E8), the ECO's routes end at the tenth iteration, and nets that
+the router's report still names are routed again. On this base the first
+run routed without DRT-1231, so no cell was mirrored. From ``eco.rpt``::
+
+    cells added: 131 (8 flops), removed: 97
+    placement: 131 new cells, 63 of them in the ECO site, 0 cells moved, new cells at most 46.778 um from their targets
+    scan chain lengths: 836/838/838/838/838/838/836/87
+    sizing: 40 new and 27 old drivers sized up
+    repair: 10 cells added, 45 of the ECO's cells and 0 old cells resized
+    placement after repair: 141 new cells, 23 cells moved, 0 of them mirrored
+    antenna check 1: 23 nets with new violations
+    antenna check 2: 3 nets with new violations
+    antenna check 3: 0 nets with new violations
+    nets rerouted: 478, routing violations: 0 on them, 0 in all
+    ECO site: 34.0% dense before, 39.4% after
+    cells added: 167 in all, 141 without the 26 antenna diodes (10 of them by repair), removed: 97
+    proof of the patched database: 9039 pins, 0 differ
+    gather region worst setup slack at ss: 0.894 ns before, 1.552 ns after
+    new and changed pins, setup at slow: 1.801 ns
+    new and changed pins, hold at fast: -0.083 ns
+
+The router's violations by iteration: first route 6,617 2,018 1,885 399
+153 64 50 48 48 0; after the first antenna round 391 116 84 33 25 25 0;
+after the second 52 6 1 0. The figures of the gather region and of the new
+pins are the script's own, on the platform's extraction.
+
+``signoff run signoff/rmf_eco.toml --record`` ended SIGNOFF FAIL: 26
+checks pass, among them equiv (the ECO netlist against the resynthesized
+patched RTL), rtl, frozen (141 cells added against the goal's 150, 23
+moved against 400), routing, DRC, LVS, IR drop and power (134.2 mW).
+Antenna and port skew pass too; they fail only on run 17's pending rows.
+Open:
+
+- setup -0.908 ns at ss on 3 endpoints, ``u_reg_if.core_addr[2]`` to
+  ``u_regs.core_rdata[4]`` through the new STATUS read logic (-7.049 ns
+  on 27 in run 17); hold passes (+0.017 ns at ff);
+- 571 pins over the slew limit at ss (93 at tt, 20 at ff) and 18 over
+  their load at ss, worst on the net of ``u_gather.gather_samples[79]``, a
+  sdfxtp_1 whose Q now also drives a new nand4_1 in the site (212 fF
+  against 102.5 fF, 3.07 ns at the new gate): the gather's sample
+  registers gained the clip compare's loads, and the script sized old
+  drivers on placement estimates only;
+- clock-pin slew 179 ps at tt on 9 pins, worst the new flop
+  ``u_gather.s3_map_last``.
+
+The scan shift passes every chain of the ECO database
+(836/838/838/838/838/838/836 and 87 flops).
+The floorplan check on it passes the chains (clk_core spread 2) and fails
+utilization (48.1%) and the ECO site's stray members, as on the base; the
+site is 39.4% dense, reported and not judged. The four-state check passes.

@@ -27,7 +27,7 @@ with its figure and cause.
 | Revision | Status | Source |
 |---|---|---|
 | Base (ID revision 0x01, ships) | SIGNOFF OPEN on slew (63 pins at ss, 2 at tt) and SRAM loads (4 pins); antennas now pass | run 20 |
-| Clip guard ECO (ID revision 0x02) | patches, model, bench, mutants and coverage pass in CI; the database ECO was last signed off on run 17's base and failed there (setup, slew, chains); the reworked script has no sign-off yet (see Open items) | runs 17 and 20 |
+| Clip guard ECO (ID revision 0x02) | SIGNOFF FAIL in run 20 on its base: 26 checks pass (equiv, rtl, frozen with 141 cells added and 23 moved, routing, DRC, LVS), open setup (-0.908 ns on 3 STATUS read endpoints), slew and load (571 pins at ss, 18 loads) and clock-pin slew (179 ps on 9 pins); antenna and port skew fail only on stale rows of run 17 | run 20 |
 
 ## Targets and results
 
@@ -179,15 +179,16 @@ figure and cause. In short:
   integration notes). The trunk from the west pin takes 4.4 ns of it on
   average, and the registers behind clock gates see 0.7 ns more than the
   ungated ones.
-- Clip guard ECO: the script of commit 7b722f7 was last signed off on run
-  17's base and failed there (setup -7.05 ns on the STATUS read path, 662
-  slew misses, chains 3 and 6 flops longer). Run 19 has no ECO revision.
-  The script is reworked (gates at their targets, balanced stitching,
-  sizing and repair of the ECO's own nets): 141 added cells and a route to
-  zero in a trial on run 18's base, but no final database or sign-off yet.
-  On run 18's base the router stopped on a pin far from the change
-  (DRT-1231), and the script's retry in the same session stalls, so that
-  trial went on only with the flop mirrored by hand (run 19 record).
+- Clip guard ECO (run 20, on run 20's base): the script adds 141 cells
+  (goal 150), moves 23, routes to zero and proves the patched database
+  against the reference (9,039 pins). A run whose router stops on a pin
+  without access is run again with that cell mirrored (review row E8); on
+  this base no cell needed it. Sign-off misses setup by 0.908 ns on the
+  STATUS read path, 571 slew pins at ss and 18 loads, mostly the gather's
+  sample register nets that gained the clip compare's loads (the script
+  sizes old drivers on placement estimates only), and clock-pin slew of
+  179 ps on 9 pins of the leaves that took the new flops. The ECO
+  revision's views are built by `make signoff` and not committed.
 - `+test=resets` checks the register port's 15-cycle hold-off after a core
   reset (acknowledged 352 ns after `rst_core_n` rises). The plan does not say
   from which edge the 15 cycles count, so the bench checks only the bound
@@ -204,5 +205,5 @@ figure and cause. In short:
 - `make scan-shift` checks chain lengths and data, not the order of the flops
   in a chain, and runs shift only, with the SRAMs as stubs.
 - The base's views are committed in `views/base` from run 20, with
-  `[[rebuilt]]` entries. The clip guard revision has no views yet. Release
+  `[[rebuilt]]` entries. The clip guard revision's views are built by `make signoff` (run 20) and not committed. Release
   1.0 is not declared.
