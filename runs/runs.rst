@@ -230,7 +230,7 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - 543,374 um2 of cells, 48.1% of the area left by macros and halos
    * - 20
      - commit 5be4b81, clean checkout, routed repair on the kit's corner extraction (R41); resumed at the repair stage under e59d168
-     - sign-off (SIGNOFF FAIL on run 19's stale antenna row and views; open electrical)
+     - sign-off of both revisions (base: SIGNOFF FAIL on run 19's stale antenna row and views, OPEN on electrical when run again; clip guard ECO: 141 cells added, setup -0.908, slew, loads and clock-pin slew open)
      - +0.285
      - 0
      - +0.031
