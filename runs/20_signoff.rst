@@ -199,3 +199,8 @@ The scan shift passes every chain of the ECO database
 The floorplan check on it passes the chains (clk_core spread 2) and fails
 utilization (48.1%) and the ECO site's stray members, as on the base; the
 site is 39.4% dense, reported and not judged. The four-state check passes.
+
+With run 17's antenna and port-skew rows removed and the ECO rows brought
+to these figures, ``signoff run signoff/rmf_eco.toml`` was run again on
+this run's build (``build/signoff-eco-rerun``): SIGNOFF OPEN, 28 checks
+pass, open slack, clocks (clock-pin slew) and electrical.

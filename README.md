@@ -27,7 +27,7 @@ with its figure and cause.
 | Revision | Status | Source |
 |---|---|---|
 | Base (ID revision 0x01, ships) | SIGNOFF OPEN on slew (63 pins at ss, 2 at tt) and SRAM loads (4 pins); antennas now pass | run 20 |
-| Clip guard ECO (ID revision 0x02) | SIGNOFF FAIL in run 20 on its base: 26 checks pass (equiv, rtl, frozen with 141 cells added and 23 moved, routing, DRC, LVS), open setup (-0.908 ns on 3 STATUS read endpoints), slew and load (571 pins at ss, 18 loads) and clock-pin slew (179 ps on 9 pins); antenna and port skew fail only on stale rows of run 17 | run 20 |
+| Clip guard ECO (ID revision 0x02) | SIGNOFF OPEN in run 20 on its base (run again with its pending rows brought up to date): 28 checks pass (equiv, rtl, frozen with 141 cells added and 23 moved, routing, DRC, LVS), open setup (-0.908 ns on 3 STATUS read endpoints), slew and load (571 pins at ss, 18 loads) and clock-pin slew (179 ps on 9 pins); antennas and port skew pass | run 20 |
 
 ## Targets and results
 
