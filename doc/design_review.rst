@@ -14,9 +14,10 @@ Rows R25 to R32 come from the first whole sign-off run of the frozen design
 (run 11), one for each class of miss, R33 from a replay case written after
 RTL freeze, R34 from tracing the rtl check's misses, R35 and R36 from runs 15
 and 16, R37 and R38 from run 17's sign-off, R39 and R40 from run 18's
-sign-off, R41 from run 19's, E1 to E5 from a reading of the clip guard ECO plan against the
-requirements and the RTL where it attaches, E6 and E7 from run 17's ECO
-revision, and E8 from the ECO trials on runs 18 and 19.
+sign-off, R41 from run 19's, R42 and R43 from run 20's, E1 to E5 from a reading of the
+clip guard ECO plan against the requirements and the RTL where it attaches, E6
+and E7 from run 17's ECO revision, E8 from the ECO trials on runs 18 and 19,
+and E9 and E10 from run 20's ECO revision.
 
 The last column names the run that covers each row. Directed bench runs are
 named by their ``+test`` argument, and replays of the reference model's cases
@@ -466,6 +467,48 @@ the README, not here.
        a detoured net) and 2 at tt, the same 4 SRAM read pins over their
        load, setup +0.285 ns and hold +0.031 ns.
      - run 20
+   * - R42
+     - Run 20 ends with 63 pins over the slew limit at ss. The resizer picks
+       and sizes its buffers on its own wire estimate, which sees neither the
+       routed detours nor the diodes: a clkbuf_1 that the stage's first round
+       inserted drives a 340 um route at 1.27 ns, and its second round
+       changed only 11 cells. Seven nets are held up by their wires, not
+       their drivers: buf_16 drivers cross the south macro row through a
+       channel 440 um away from the straight line and run on met1 in the
+       strips (1,384 um of route between pins 462 um apart).
+     - serious
+     - The routed repair stage gains two sizing rounds on new kit
+       extractions (``flow/size_drivers.tcl``): the driver of each net over
+       a limit is replaced by a stronger one of the same function, by the
+       ratio of its miss, and a net whose driver is already the strongest
+       gets a buf_8 halfway along its routed path, at the nearest place where
+       a cell can stand (``flow/route_midpoints.py``). The ECO site's members
+       are held through the whole stage, so their nets get a buffer beside
+       them instead, and the site keeps its two sample registers that run 20
+       legalized out of it. In a trial of the first sizing round on run 20's
+       repaired database (8 threads), 21 drivers were made stronger, 2 held
+       drivers buffered and 6 long wires repeated, and the extraction after
+       it counted 3 slew pins at ss (63 before) and the same 4 SRAM loads.
+     - run 21
+   * - R43
+     - The four SRAM read pins over their load have their capture register
+       right above the pin, past the band-face halo, yet route up to 160 um
+       along the halo strip, whose met3 tracks carry long east-west nets
+       (91 wires cross the straight corridor of one pin). The routed repair
+       stage's incremental routes also ran into 8-minute stubborn-tile
+       iterations in its first sizing trial (14 violations held from the
+       sixth iteration on).
+     - moderate
+     - The stage's routes end at the tenth iteration, and the nets that the
+       router's report still names are routed again, twice at most, as in
+       the ECO (E8); in the trial that took the 14 to none. For the read
+       pins, removing the wires across each pin's corridor and routing them
+       again with the pin's net was tried on run 20's database and made the
+       worst load heavier (85 fF against 73), so it was dropped. The port 1
+       pins share the band face with the crossing traffic that port 0's far
+       face sends through the channels; the plan's fallback, rows turned so
+       that port 0 faces the band, needs a new floorplan run.
+     - Open for the read pins (run 21); routing ends at run 21
    * - E1
      - CLIP as a sticky RW1C bit blames map N for clipping in map N+1, since
        about 1,040 cells of map N+1 pass the compare before map N's last word
@@ -546,3 +589,27 @@ the README, not here.
        ECO's routes end there, and the nets that the router's report still
        names are routed again, twice at most.
      - run 20's ECO revision
+   * - E9
+     - Run 20's ECO revision misses clock-pin slew (179 ps at tt on 9
+       pins, the limit is 150): five of its eight new flops hang on one
+       leaf and two on another, and both leaf nets are routed again.
+     - moderate
+     - Each leaf takes one new flop at most, the nearest free leaf of the
+       flop's own clock (``flow/eco.tcl``, ``flow/eco_hookup.tcl``).
+     - run 21's ECO revision
+   * - E10
+     - The ECO sizes and repairs its nets on placement estimates, and its
+       own check after routing read the platform's single extraction on one
+       corner: it read +1.8 ns on the changed pins where sign-off read
+       -0.908 ns, and sign-off found 571 slew pins and 18 loads over their
+       limits, most on the sample register nets, whose rerouted wires
+       detoured up to 990 um around the site (47 um in the base).
+     - serious
+     - Once routed, the ECO database is extracted with the kit's rules at
+       each corner (``flow/route_eco_rcx.tcl``, in sessions of their own),
+       and up to two repair rounds follow: drivers over a limit are made
+       stronger (``flow/size_drivers.tcl``, no repeaters, since the goal
+       allows 150 added cells), setup misses are repaired by sizing alone,
+       and the resized cells are legalized alone and their nets routed
+       again. The ECO's closing figures are read on the same extraction.
+     - run 21's ECO revision

@@ -326,18 +326,22 @@ nearest_copies $eco_added
 
 # Clock leaves
 # A new flop hangs on the leaf of its own clock, by key, whose nearest register is
-# nearest to it, so a flop on the free clk_core never lands behind a clock gate.
+# nearest to it, so a flop on the free clk_core never lands behind a clock gate. Each leaf
+# takes one new flop at most: on run 20's base, four of them on one leaf and two on
+# another raised the clock slew at nine sinks to 179 ps at tt (the limit is 150).
 set leaf_sets [dict create]
+set leaves_taken [dict create]
 foreach inst $new_registers {
   set flop $eco_flops([$inst getName])
   set clock_key [net_key reference [pin_net $inst CLK]]
   if {![dict exists $leaf_sets $clock_key]} {
     dict set leaf_sets $clock_key [clock_leaves $clock_key]
   }
-  set leaf [nearest_leaf [dict get $leaf_sets $clock_key] [inst_centre $flop]]
+  set leaf [nearest_leaf [dict get $leaf_sets $clock_key] [inst_centre $flop] $leaves_taken]
   if {$leaf eq ""} {
-    utl::error FLW 1022 "no leaf of $clock_key for [$flop getName]"
+    utl::error FLW 1022 "no free leaf of $clock_key for [$flop getName]"
   }
+  dict set leaves_taken $leaf 1
   [$flop findITerm CLK] connect $leaf
   dict set eco_touched [$leaf getName] 1
   note "  [$flop getName]: clock leaf [$leaf getName] ($clock_key)"
@@ -704,60 +708,150 @@ foreach inst [$block getInsts] {
     break
   }
 }
-for {set round 1} {$round <= 3} {incr round} {
-  set path $::env(OBJECTS_DIR)/eco/antennas_$round.log
-  set new_antennas {}
-  foreach name [antenna_nets $path] {
-    if {$name ni $base_antennas} {
-      lappend new_antennas $name
-    }
-  }
-  note "antenna check $round: [llength $new_antennas] nets with new violations"
-  if {![llength $new_antennas] || $round == 3 || $diode_master eq ""} {
-    break
-  }
-  set pins [dict create]
-  set net_name ""
-  set file [open $path]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^Net: (\S+)} $line -> net_name]} {
-      continue
-    }
-    if {$net_name in $new_antennas && [regexp {^ +Pin: +(\S+)} $line -> pin] && ![dict exists $pins $net_name]} {
-      dict set pins $net_name $pin
-    }
-  }
-  close $file
-  global_route -start_incremental
-  set diodes {}
-  dict for {net_name pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    set net [$block findNet $net_name]
-    if {$inst eq "NULL" || $net eq "NULL"} {
-      continue
-    }
-    set diode [new_cell $diode_master]
-    foreach iterm [$diode getITerms] {
-      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-        $iterm connect $net
+proc antenna_rounds {stage} {
+  global base_antennas block diode_master touched
+  for {set round 1} {$round <= 3} {incr round} {
+    set path $::env(OBJECTS_DIR)/eco/antennas_${stage}_$round.log
+    set new_antennas {}
+    foreach name [antenna_nets $path] {
+      if {$name ni $base_antennas} {
+        lappend new_antennas $name
       }
     }
-    $diode setLocation {*}[$inst getLocation]
-    $diode setPlacementStatus PLACED
-    lappend diodes $diode
+    note "$stage antenna check $round: [llength $new_antennas] nets with new violations"
+    if {![llength $new_antennas] || $round == 3 || $diode_master eq ""} {
+      break
+    }
+    set pins [dict create]
+    set net_name ""
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^Net: (\S+)} $line -> net_name]} {
+        continue
+      }
+      if {$net_name in $new_antennas && [regexp {^ +Pin: +(\S+)} $line -> pin] && ![dict exists $pins $net_name]} {
+        dict set pins $net_name $pin
+      }
+    }
+    close $file
+    global_route -start_incremental
+    set diodes {}
+    dict for {net_name pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      set net [$block findNet $net_name]
+      if {$inst eq "NULL" || $net eq "NULL"} {
+        continue
+      }
+      set diode [new_cell $diode_master]
+      foreach iterm [$diode getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+          $iterm connect $net
+        }
+      }
+      $diode setLocation {*}[$inst getLocation]
+      $diode setPlacementStatus PLACED
+      lappend diodes $diode
+    }
+    legalize $diodes
+    global_connect
+    foreach net_name $new_antennas {
+      set net [$block findNet $net_name]
+      lappend touched $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    note "$stage antenna round $round: [llength $diodes] diodes added"
+    route_touched
   }
-  legalize $diodes
-  global_connect
-  foreach net_name $new_antennas {
-    set net [$block findNet $net_name]
+}
+antenna_rounds route
+
+# Repair on the kit's extraction
+# The placement estimate misses what the routes add: on run 20's base, the ECO's own check
+# read +1.8 ns on its changed pins, where sign-off read -0.908 ns on three STATUS read
+# endpoints, 571 pins over the slew limit and 18 over their load (rerouted nets around the
+# site detoured up to 990 um). So the routed database is extracted with the kit's rules at
+# each corner, in sessions of their own (route_eco_rcx.tcl: extraction here would reorder
+# the wires that the router reads back). Drivers over a limit are made stronger by the
+# ratio of their miss (size_drivers.tcl), setup misses are repaired by sizing alone, so
+# that no cell is added, and the resized cells are legalized alone and their nets routed
+# again. Two rounds at most.
+proc extract_corners {stem} {
+  orfs_write_db $::env(RESULTS_DIR)/$stem.odb
+  set ::routed_db $::env(RESULTS_DIR)/$stem.odb
+  extract_written $stem
+}
+# Both corners at once, each in a session of its own
+proc extract_written {stem} {
+  set commands {}
+  foreach corner {slow fast} {
+    lappend commands "ODB=$::env(RESULTS_DIR)/$stem.odb SPEF=$::env(RESULTS_DIR)/${stem}_$corner.spef\
+      RCX_RULES=$::env(RCX_RULES_$corner) openroad -no_init -exit $::env(PROJECT_DIR)/flow/route_eco_rcx.tcl\
+      > $::env(LOG_DIR)/${stem}_rcx_$corner.log 2>&1 & pids=\"\$pids \$!\""
+  }
+  exec sh -c "pids=; [join $commands {; }]; for pid in \$pids; do wait \$pid || exit 1; done"
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
+  }
+}
+proc limit_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+source $::env(PROJECT_DIR)/flow/size_drivers.tcl
+# Sizing only: the ECO's goal allows 150 added cells, and the edits take about 140
+set ::no_repeaters 1
+for {set round 1} {$round <= 3} {incr round} {
+  extract_corners 6_eco_routed_$round
+  set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  note "routed, extracted ($round): setup [format %.3f $setup] ns,\
+    [sta::max_slew_violation_count] pins over the slew limit, [sta::max_capacitance_violation_count] over the load limit"
+  if {$round == 3 || ($setup >= 0.05 && ![limit_misses])} {
+    break
+  }
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters $inst [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(OBJECTS_DIR)/eco/limits_$round.rpt
+  size_drivers $::env(OBJECTS_DIR)/eco/limits_$round.rpt eco_$round
+  if {[sta::worst_slack_cmd max] < 0.05e-9} {
+    repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  }
+  set resized {}
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $masters $inst]} {
+      lappend added $inst
+      lappend eco_added $inst
+      lappend repair_added $inst
+    } elseif {[dict get $masters $inst] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+    }
+  }
+  note "repair on the extraction ($round): [llength $resized] cells resized, [llength $added] added"
+  legalize [concat $resized $added]
+  set resized [concat $resized $added]
+  set nets [dict create]
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
     lappend touched $net
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental -allow_congestion
-  note "antenna round $round: [llength $diodes] diodes added"
   route_touched
+  antenna_rounds repair_$round
 }
 
 # Violations that name a touched net or a new cell; the rest are the base's
@@ -825,9 +919,8 @@ if {[llength $failing]} {
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
-# Timing after, extracted once the database is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Timing after, on the kit's extraction of the written database
+extract_written 6_1_fill
 set slack_after [gather_slack]
 note "gather region worst setup slack at ss: [format %.3f $slack_before] ns before, [format %.3f $slack_after] ns after"
 set new_pins {}

@@ -86,10 +86,13 @@ proc distance {a b} {
 }
 
 # The leaf whose nearest register is nearest to the flop
-proc nearest_leaf {leaves point} {
+proc nearest_leaf {leaves point {taken {}}} {
   set best ""
   set best_distance 1e18
   foreach leaf $leaves {
+    if {[dict exists $taken [lindex $leaf 0]]} {
+      continue
+    }
     foreach sink [lindex $leaf 1] {
       if {[distance $sink $point] < $best_distance} {
         set best_distance [distance $sink $point]

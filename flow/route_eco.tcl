@@ -14,6 +14,12 @@ set_propagated_clock [all_clocks]
 # database no cell is moved out of the ECO site.
 set ::eco_site_routed 1
 source $::env(PROJECT_DIR)/flow/route_settings.tcl
+# The ECO site's members keep their masters: every free stretch of the site is blocked, so
+# a member that grew would be legalized out of the site (run 20: two sample registers
+# ended more than 20 um outside). Nets that they drive are buffered instead.
+foreach inst $eco_members {
+  $inst setDoNotTouch 1
+}
 
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/route_eco.rpt w]
@@ -46,11 +52,14 @@ proc count_diodes {} {
 # Detailed routing of the touched nets
 # The router can stop on a pin without an access point (DRT-1231) on a net beside the
 # change. That net's wire is removed too, from the pin named in the log, and the route
-# runs again.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+# runs again. The route ends at the iteration that the Makefile gives (a trial of the
+# sizing rounds on run 20's database held at 14 violations through 8-minute stubborn-tile
+# iterations), and the signal nets that the router's report still names are routed again,
+# twice at most, as in the ECO (flow/eco.tcl).
+set drc_path $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+set route_args [list -output_drc $drc_path -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 set log_file $::env(LOG_DIR)/5_2_route_eco.log
-proc route_touched {} {
+proc route_once {} {
   upvar #0 route_args route_args log_file log_file block block touched touched
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route {*}$route_args} message]} {
@@ -77,6 +86,43 @@ proc route_touched {} {
       utl::error FLW 964 "detailed route stopped ($message), and no wire was left to clear"
     }
     utl::warn FLW 962 "detailed route stopped ($message): $cleared wires cleared, attempt [expr {$attempt + 1}]"
+  }
+}
+proc route_touched {} {
+  upvar #0 drc_path drc_path block block touched touched
+  for {set again 0} {$again <= 2} {incr again} {
+    file delete $drc_path
+    route_once
+    set text ""
+    if {[file exists $drc_path]} {
+      set file [open $drc_path]
+      set text [read $file]
+      close $file
+    }
+    set nets [dict create]
+    foreach {match sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+      foreach source $sources {
+        if {[string match net:* $source]} {
+          set net [$block findNet [string range $source 4 end]]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+    if {![dict size $nets] || $again == 2} {
+      return
+    }
+    utl::warn FLW 960 "[regexp -all {violation type} $text] routing violations left on\
+      [dict size $nets] signal nets: their wires are removed and routed again"
+    global_route -start_incremental
+    dict for {name net} $nets {
+      dict set touched $name $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -allow_congestion
   }
 }
 
@@ -144,13 +190,16 @@ proc diodes_at_pins {report_path name} {
   return [llength $diodes]
 }
 
+# Driver sizing on extracted parasitics (size_drivers.tcl)
+source $::env(PROJECT_DIR)/flow/size_drivers.tcl
+
 # One round: repair on extracted parasitics, the changed nets routed again, antennas
 # The rerouted nets can detour through the crowded band (run 18's database: a net between
 # two cells 14 um apart came back with 150 fF), so a second round repairs what the first
 # left, on a new extraction. Pins still over their limit whose nets repair left alone are
 # routed again as well. The incremental routes keep the layer reserves: without them the
 # router stalled at about 8,200 violations on run 18's database.
-proc repair_round {round} {
+proc repair_round {round {mode repair}} {
   upvar #0 block block touched touched
   set masters [dict create]
   set places [dict create]
@@ -170,7 +219,11 @@ proc repair_round {round} {
   # margins, since each buffer is another net to route
   report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/route_eco_limits_$round.rpt
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  if {$mode eq "size"} {
+    size_drivers $::env(REPORTS_DIR)/route_eco_limits_$round.rpt $round
+  } else {
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+  }
   if {[sta::worst_slack_cmd max] < 0.05e-9} {
     repair_timing -setup -setup_margin 0.05 -verbose
   }
@@ -275,11 +328,14 @@ proc read_corners {stem} {
   }
 }
 proc extract_corners {stem} {
+  set commands {}
   foreach corner {slow fast} {
-    exec env ODB=$::env(RESULTS_DIR)/$stem.odb SPEF=$::env(RESULTS_DIR)/${stem}_$corner.spef \
-      RCX_RULES=$::env(RCX_RULES_$corner) openroad -no_init -exit $::env(PROJECT_DIR)/flow/route_eco_rcx.tcl \
-      > $::env(LOG_DIR)/${stem}_rcx_$corner.log 2>@1
+    lappend commands "ODB=$::env(RESULTS_DIR)/$stem.odb SPEF=$::env(RESULTS_DIR)/${stem}_$corner.spef\
+      RCX_RULES=$::env(RCX_RULES_$corner) openroad -no_init -exit $::env(PROJECT_DIR)/flow/route_eco_rcx.tcl\
+      > $::env(LOG_DIR)/${stem}_rcx_$corner.log 2>&1 & pids=\"\$pids \$!\""
   }
+  # Both corners at once, each in a session of its own
+  exec sh -c "pids=; [join $commands {; }]; for pid in \$pids; do wait \$pid || exit 1; done"
 }
 
 # First round on the router's database, extracted before this session (Makefile)
@@ -295,6 +351,19 @@ if {[timing_summary "after round 1"]} {
   repair_round 2
 }
 
+# Two rounds of driver sizing on new extractions
+for {set round 3} {$round <= 4} {incr round} {
+  set stem 5_2_route_eco[expr {$round - 1}]
+  orfs_write_db $::env(RESULTS_DIR)/$stem.odb
+  set ::routed_db $::env(RESULTS_DIR)/$stem.odb
+  extract_corners $stem
+  read_corners $stem
+  if {![timing_summary "after round [expr {$round - 1}]"]} {
+    break
+  }
+  repair_round $round size
+}
+
 if {![design_is_routed]} {
   utl::error FLW 965 "nets are left unrouted after the repair"
 }
@@ -302,5 +371,8 @@ set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/route_eco_ante
 note "antenna nets after the repair: $antenna_nets"
 global_connect
 close $report
+unforeach inst $eco_members {
+  $inst setDoNotTouch 1
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
