@@ -168,7 +168,7 @@ ROUTE_ECO_INPUTS := $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_1_grt.sdc \
   eco_members.tcl fill_prepare.tcl)
 
 $(SUMS)/route_eco.sum: $(RESULTS)/5_2_route_drt.odb FORCE
-	$(call checksum,$(ROUTE_ECO_INPUTS),ROUTE_ECO=$(ROUTE_ECO) END=$(ECO_ROUTE_END_ITERATION) $(RCX_RULES_slow) $(RCX_RULES_fast),Detailed routing)
+	$(call checksum,$(ROUTE_ECO_INPUTS),ROUTE_ECO=$(ROUTE_ECO) $(RCX_RULES_slow) $(RCX_RULES_fast),Detailed routing)
 
 # ROUTE_ECO=0 skips the repair stage and keeps the router's database
 ROUTE_ECO ?= 1
@@ -184,8 +184,7 @@ ifeq ($(ROUTE_ECO),1)
 	    openroad -no_init -exit -threads $(THREADS) $(PROJECT_DIR)/flow/route_eco_rcx.tcl > $(LOGS)/5_2_route_eco_rcx_$$corner.log 2>&1 \
 	    || { tail -5 $(LOGS)/5_2_route_eco_rcx_$$corner.log; exit 1; }; \
 	done
-	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(PROJECT_DIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
-	  DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) run
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(PROJECT_DIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run
 	@cat $(REPORTS)/route_eco.rpt
 else
 	cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb
@@ -303,8 +302,6 @@ eco: eco-sources
 	$(MAKE) --no-print-directory gds VARIANT=base
 	$(MAKE) --no-print-directory eco-layout VARIANT=eco
 
-# The ECO's routes, and those of the routed repair stage, end at the tenth iteration (see
-# below and flow/route_eco.tcl).
 # A run whose router stops on a pin without access (DRT-1231) lists that pin's cell in
 # ECO_FLIP_FILE and fails; the ECO then runs again in a new session with those cells
 # mirrored (flow/eco.tcl), three runs at most. The ECO's routes end at the tenth

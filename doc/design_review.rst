@@ -477,8 +477,8 @@ the README, not here.
        channel 440 um away from the straight line and run on met1 in the
        strips (1,384 um of route between pins 462 um apart).
      - serious
-     - The routed repair stage gains two sizing rounds on new kit
-       extractions (``flow/size_drivers.tcl``): the driver of each net over
+     - The routed repair stage gains a sizing round on a new kit
+       extraction (``flow/size_drivers.tcl``): the driver of each net over
        a limit is replaced by a stronger one of the same function, by the
        ratio of its miss, and a net whose driver is already the strongest
        gets a buf_8 halfway along its routed path, at the nearest place where
@@ -499,9 +499,13 @@ the README, not here.
        iterations in its first sizing trial (14 violations held from the
        sixth iteration on).
      - moderate
-     - The stage's routes end at the tenth iteration, and the nets that the
-       router's report still names are routed again, twice at most, as in
-       the ECO (E8); in the trial that took the 14 to none. For the read
+     - The nets that the router's report still names after its last
+       iteration are routed again, twice at most, as in the ECO (E8); in the
+       trial, with the route ending at the tenth iteration, that took the 14
+       to none. The stage's own routes keep the flow's 30 iterations: ending
+       at the tenth left 10 violations on 8 nets in run 21's first round,
+       and routing them again twice left 11, at 10 to 15 minutes a route.
+       For the read
        pins, removing the wires across each pin's corridor and routing them
        again with the pin's net was tried on run 20's database and made the
        worst load heavier (85 fF against 73), so it was dropped. The port 1

@@ -52,10 +52,10 @@ proc count_diodes {} {
 # Detailed routing of the touched nets
 # The router can stop on a pin without an access point (DRT-1231) on a net beside the
 # change. That net's wire is removed too, from the pin named in the log, and the route
-# runs again. The route ends at the iteration that the Makefile gives (a trial of the
-# sizing rounds on run 20's database held at 14 violations through 8-minute stubborn-tile
-# iterations), and the signal nets that the router's report still names are routed again,
-# twice at most, as in the ECO (flow/eco.tcl).
+# runs again. Signal nets that the router's report still names after its last iteration
+# are routed again, twice at most, as in the ECO (flow/eco.tcl). The route keeps the flow's
+# 30 iterations: ending at the tenth, as the ECO does, left 10 violations on 8 nets in run
+# 21's first round, and each route again costs another 10 to 15 minutes here.
 set drc_path $::env(REPORTS_DIR)/5_route_eco_drc.rpt
 set route_args [list -output_drc $drc_path -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 set log_file $::env(LOG_DIR)/5_2_route_eco.log
@@ -351,8 +351,9 @@ if {[timing_summary "after round 1"]} {
   repair_round 2
 }
 
-# Two rounds of driver sizing on new extractions
-for {set round 3} {$round <= 4} {incr round} {
+# One round of driver sizing on a new extraction (a second one took too long for the
+# run's time: each round routes again and repairs antennas in 10 to 15-minute routes)
+for {set round 3} {$round <= 3} {incr round} {
   set stem 5_2_route_eco[expr {$round - 1}]
   orfs_write_db $::env(RESULTS_DIR)/$stem.odb
   set ::routed_db $::env(RESULTS_DIR)/$stem.odb
