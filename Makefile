@@ -309,13 +309,19 @@ eco: eco-sources
 # iteration on, through 12-minute stubborn-tile iterations, where a route ending at the
 # tenth left one violation, which flow/eco.tcl then routes again.
 ECO_ROUTE_END_ITERATION := 10
+# Sizing rounds on the kit's extraction after the ECO's route (flow/eco.tcl, review row E10).
+# In a trial on run 20's base (4 threads) the first round sized 115 drivers and 4 cells on
+# setup paths, and its route of their nets then ran for over an hour, with 40 violations on
+# 14 nets left after each route again; that is more than a release run has time for, so no
+# round runs until the ECO's own routes detour less.
+ECO_REPAIR_ROUNDS := 0
 ECO_FLIP_FILE := $(FLOW_DIR)/objects/sky130hd/rmf/eco/flip.txt
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_INPUTS)
 	mkdir -p $(dir $(ECO_FLIP_FILE)) && rm -f $(ECO_FLIP_FILE)
 	for attempt in 1 2 3; do \
 	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_FLIP_FILE=$(ECO_FLIP_FILE) \
-	    DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) run && break; \
+	    DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) run && break; \
 	  grep -q "FLW-1026" $(FLOW_DIR)/logs/sky130hd/rmf/eco/6_eco.log && [ $$attempt -lt 3 ] || exit 1; \
 	  echo "eco: run $$attempt stopped on pins without access, again with mirrored cells: $$(cat $(ECO_FLIP_FILE))"; \
 	done

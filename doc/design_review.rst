@@ -609,11 +609,16 @@ the README, not here.
        limits, most on the sample register nets, whose rerouted wires
        detoured up to 990 um around the site (47 um in the base).
      - serious
-     - Once routed, the ECO database is extracted with the kit's rules at
-       each corner (``flow/route_eco_rcx.tcl``, in sessions of their own),
-       and up to two repair rounds follow: drivers over a limit are made
-       stronger (``flow/size_drivers.tcl``, no repeaters, since the goal
-       allows 150 added cells), setup misses are repaired by sizing alone,
-       and the resized cells are legalized alone and their nets routed
-       again. The ECO's closing figures are read on the same extraction.
-     - run 21's ECO revision
+     - The ECO's closing figures are read on the kit's extraction at each
+       corner (``flow/route_eco_rcx.tcl``, in sessions of their own). Repair
+       rounds on that extraction are written (``ECO_REPAIR_ROUNDS``): drivers
+       over a limit are made stronger (``flow/size_drivers.tcl``, no
+       repeaters, since the goal allows 150 added cells), setup misses are
+       repaired by sizing alone, and the resized cells are legalized alone
+       and their nets routed again. In a trial on run 20's base (4 threads)
+       the extraction after the route read setup -1.677 ns, 528 slew pins
+       and 18 loads; the first round sized 115 drivers and 4 cells on setup
+       paths, and the route of their nets ran for over an hour with 40
+       violations on 14 nets left after each route again. No round runs
+       until the ECO's own routes detour less.
+     - Open (run 21's ECO revision)

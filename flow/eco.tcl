@@ -777,7 +777,7 @@ antenna_rounds route
 # the wires that the router reads back). Drivers over a limit are made stronger by the
 # ratio of their miss (size_drivers.tcl), setup misses are repaired by sizing alone, so
 # that no cell is added, and the resized cells are legalized alone and their nets routed
-# again. Two rounds at most.
+# again. ECO_REPAIR_ROUNDS rounds at most (the Makefile says why it is 0 for now).
 proc extract_corners {stem} {
   orfs_write_db $::env(RESULTS_DIR)/$stem.odb
   set ::routed_db $::env(RESULTS_DIR)/$stem.odb
@@ -802,12 +802,12 @@ proc limit_misses {} {
 source $::env(PROJECT_DIR)/flow/size_drivers.tcl
 # Sizing only: the ECO's goal allows 150 added cells, and the edits take about 140
 set ::no_repeaters 1
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   extract_corners 6_eco_routed_$round
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
   note "routed, extracted ($round): setup [format %.3f $setup] ns,\
     [sta::max_slew_violation_count] pins over the slew limit, [sta::max_capacitance_violation_count] over the load limit"
-  if {$round == 3 || ($setup >= 0.05 && ![limit_misses])} {
+  if {$setup >= 0.05 && ![limit_misses]} {
     break
   }
   set masters [dict create]
