@@ -372,8 +372,8 @@ set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/route_eco_ante
 note "antenna nets after the repair: $antenna_nets"
 global_connect
 close $report
-unforeach inst $eco_members {
-  $inst setDoNotTouch 1
+foreach inst $eco_members {
+  $inst setDoNotTouch 0
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
