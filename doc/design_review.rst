@@ -489,7 +489,8 @@ the README, not here.
        repaired database (8 threads), 21 drivers were made stronger, 2 held
        drivers buffered and 6 long wires repeated, and the extraction after
        it counted 3 slew pins at ss (63 before) and the same 4 SRAM loads.
-     - run 21
+     - Open. Trial only: run 21 ran the round (25 drivers made stronger, 2
+       buffered, 8 repeaters) but stopped before writing its database
    * - R43
      - The four SRAM read pins over their load have their capture register
        right above the pin, past the band-face halo, yet route up to 160 um
@@ -512,7 +513,8 @@ the README, not here.
        pins share the band face with the crossing traffic that port 0's far
        face sends through the channels; the plan's fallback, rows turned so
        that port 0 faces the band, needs a new floorplan run.
-     - Open for the read pins (run 21); routing ends at run 21
+     - Open for the read pins (trial on run 20's database); the routes
+       again at run 21's stage (10 to 11 violations, stopped)
    * - E1
      - CLIP as a sticky RW1C bit blames map N for clipping in map N+1, since
        about 1,040 cells of map N+1 pass the compare before map N's last word
@@ -600,7 +602,8 @@ the README, not here.
      - moderate
      - Each leaf takes one new flop at most, the nearest free leaf of the
        flop's own clock (``flow/eco.tcl``, ``flow/eco_hookup.tcl``).
-     - run 21's ECO revision
+     - Open. In a trial on run 20's base the eight flops took eight leaves;
+       no sign-off has run on it yet
    * - E10
      - The ECO sizes and repairs its nets on placement estimates, and its
        own check after routing read the platform's single extraction on one
@@ -621,4 +624,4 @@ the README, not here.
        paths, and the route of their nets ran for over an hour with 40
        violations on 14 nets left after each route again. No round runs
        until the ECO's own routes detour less.
-     - Open (run 21's ECO revision)
+     - Open (trial on run 20's base)

@@ -238,6 +238,16 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - 0 router violations; DRC clean
      - 68,970 with the taps
      - 543,239 um2 of cells, 48.1% of the area left by macros and halos
+   * - 21
+     - run 20's build from detailed routing, commits f728488 and 90e3733: sizing round on the routed database (R42, R43), one new flop a leaf (E9)
+     - incomplete: the repair stage stopped on a script fault after its third round, and the round rerun from its saved database aborted in the router (signal 6); no sign-off
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
 
 Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``03_placed.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
@@ -246,4 +256,4 @@ Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``12_routed.rst``, ``13_signoff.rst``, ``14_detailed_route.rst``,
 ``15_global_route.rst``, ``16_detailed_route.rst``,
 ``16_clip_guard_trial.rst``, ``17_signoff.rst``, ``18_signoff.rst``,
-``19_signoff.rst`` and ``20_signoff.rst``.
+``19_signoff.rst``, ``20_signoff.rst`` and ``21_signoff.rst``.

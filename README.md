@@ -24,6 +24,14 @@ slew (63 pins at ss and 2 at tt, worst 1.272 ns against 0.75 ns) and four
 SRAM read pins over their load. Each miss is a row of `signoff/pending`
 with its figure and cause.
 
+Run 21 adds a driver-sizing round to the routed repair stage and spreads the
+ECO's new flops over the clock leaves (review rows R42, R43, E9 and E10). It
+has not reached sign-off: its repair stage stopped on a script fault after
+its sizing round, and that round, run again from the stage's saved database,
+aborted in the router (see [runs/21_signoff.rst](runs/21_signoff.rst)). In a
+trial on run 20's repaired database the sizing round took the slew misses
+at ss from 63 pins to 3. The figures below are run 20's.
+
 | Revision | Status | Source |
 |---|---|---|
 | Base (ID revision 0x01, ships) | SIGNOFF OPEN on slew (63 pins at ss, 2 at tt) and SRAM loads (4 pins); antennas now pass | run 20 |
@@ -157,13 +165,30 @@ figure and cause. In short:
   long routed nets. The resizer chooses and sizes its buffers by its own
   wire estimate, which sees neither the routed detours nor such a load. A
   placement slew margin of 50% (`SLEW_MARGIN`) stopped `repair_design` on
-  signal 11 in `3_4_place_resized`, so it stays at 20%.
+  signal 11 in `3_4_place_resized`, so it stays at 20%. The repair stage
+  now ends with a sizing round on a new kit extraction
+  (`flow/size_drivers.tcl`): a stronger driver by the ratio of the miss,
+  and a repeater halfway along the routed path (`flow/route_midpoints.py`)
+  where the driver is already the strongest. Seven of the misses are such
+  nets: buf_16 drivers whose routes cross a macro row through a channel
+  hundreds of microns off the straight line. Their cause is that each
+  SRAM's port 0 faces away from the band, so the strips beyond the macro
+  rows hold logic tied to the band. Run 21 ran the round but has no figure
+  after it; the trial's is 3 pins.
+- The router aborted (signal 6 in `GuideProcessor::genGuides`) when the
+  repair stage's sizing round was run again from the database that the
+  stage had saved before it (run 21), on 12 and on 8 threads. The same
+  round had run in one session without it. The cause is not known.
 - Four SRAM read pins over their load (up to 73.0 fF against 27.6 fF). Each
   net is a 35 um hop from the pin face to its capture register, and its
   route runs up to 160 um along the band above the pin face, whose
   horizontal tracks are nearly full. The resizer's estimate sees no miss
   there, so repair leaves them, and routing them again brought back the
-  same detour.
+  same detour. Removing the wires that cross each pin's straight corridor
+  (91 for one pin) and routing them again with it made the worst load
+  heavier in a trial (85 fF against 73), so it is not used. The plan's
+  fallback, macro rows turned so that port 0 faces the band, needs a new
+  floorplan run (review row R43).
 - The floorplan check fails two items on the routed database: utilization,
   48.1% of the area left by macros and halos against 46 +- 2%, since
   diodes and the routed repair add cells; and the ECO site, since the
@@ -188,7 +213,14 @@ figure and cause. In short:
   sample register nets that gained the clip compare's loads (the script
   sizes old drivers on placement estimates only), and clock-pin slew of
   179 ps on 9 pins of the leaves that took the new flops. The ECO
-  revision's views are built by `make signoff` and not committed.
+  revision's views are built by `make signoff` and not committed. The ECO
+  now gives each leaf one new flop at most (review row E9; in a trial the
+  eight flops took eight leaves) and reads its closing figures on the
+  kit's extraction at each corner. Its sample register and read-mux nets
+  detour around the site when routed again (990 um for a 47 um net in run
+  20), which sizing cannot mend: a trial round of sizing on the kit's
+  extraction took over an hour to route, so `ECO_REPAIR_ROUNDS` is 0
+  (review row E10).
 - `+test=resets` checks the register port's 15-cycle hold-off after a core
   reset (acknowledged 352 ns after `rst_core_n` rises). The plan does not say
   from which edge the 15 cycles count, so the bench checks only the bound
