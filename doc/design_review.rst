@@ -487,8 +487,9 @@ the README, not here.
        them instead, and the site keeps its two sample registers that run 20
        legalized out of it. In a trial of the first sizing round on run 20's
        repaired database (8 threads), 21 drivers were made stronger, 2 held
-       drivers buffered and 6 long wires repeated, and the extraction after
-       it counted 3 slew pins at ss (63 before) and the same 4 SRAM loads.
+       drivers buffered and 6 long wires repeated (and the read pins'
+       corridors cleared, see R43), and the extraction after it counted 3
+       slew pins at ss (63 before) and the same 4 SRAM loads.
      - Open. Trial only: run 21 ran the round (25 drivers made stronger, 2
        buffered, 8 repeaters) but stopped before writing its database
    * - R43

@@ -29,8 +29,9 @@ ECO's new flops over the clock leaves (review rows R42, R43, E9 and E10). It
 has not reached sign-off: its repair stage stopped on a script fault after
 its sizing round, and that round, run again from the stage's saved database,
 aborted in the router (see [runs/21_signoff.rst](runs/21_signoff.rst)). In a
-trial on run 20's repaired database the sizing round took the slew misses
-at ss from 63 pins to 3. The figures below are run 20's.
+trial on run 20's repaired database the sizing round (which then also
+rerouted the SRAM read pins' corridors) took the slew misses at ss from 63
+pins to 3. The figures below are run 20's.
 
 | Revision | Status | Source |
 |---|---|---|
