@@ -490,8 +490,9 @@ the README, not here.
        drivers buffered and 6 long wires repeated (and the read pins'
        corridors cleared, see R43), and the extraction after it counted 3
        slew pins at ss (63 before) and the same 4 SRAM loads.
-     - Open. Trial only: run 21 ran the round (25 drivers made stronger, 2
-       buffered, 8 repeaters) but stopped before writing its database
+     - Open. Run 21: 25 drivers made stronger, 2 buffered, 8 repeaters;
+       sign-off counts 2 slew pins at ss (63 in run 20), but the run's
+       base fails grid connectivity, cause not found
    * - R43
      - The four SRAM read pins over their load have their capture register
        right above the pin, past the band-face halo, yet route up to 160 um

@@ -239,15 +239,15 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - 68,970 with the taps
      - 543,239 um2 of cells, 48.1% of the area left by macros and halos
    * - 21
-     - run 20's build from detailed routing, commits f728488 and 90e3733: sizing round on the routed database (R42, R43), one new flop a leaf (E9)
-     - incomplete: the repair stage stopped on a script fault after its third round, and the round rerun from its saved database aborted in the router (signal 6); no sign-off
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
+     - run 20's build from detailed routing, commit 90e3733: sizing round on the routed database (R42, R43), one new flop a leaf (E9)
+     - base sign-off after two stopped starts: slew 2 pins at ss (63 in run 20), the same 4 SRAM loads, slack and clocks pass, grid connectivity fails on both rails (cause not found); ECO not reached
+     - passes
+     - 0
+     - passes
+     - not run again (run 20's)
+     - 0 router violations
+     - not counted
+     - not counted
 
 Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``03_placed.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,

@@ -25,13 +25,12 @@ SRAM read pins over their load. Each miss is a row of `signoff/pending`
 with its figure and cause.
 
 Run 21 adds a driver-sizing round to the routed repair stage and spreads the
-ECO's new flops over the clock leaves (review rows R42, R43, E9 and E10). It
-has not reached sign-off: its repair stage stopped on a script fault after
-its sizing round, and that round, run again from the stage's saved database,
-aborted in the router (see [runs/21_signoff.rst](runs/21_signoff.rst)). In a
-trial on run 20's repaired database the sizing round (which then also
-rerouted the SRAM read pins' corridors) took the slew misses at ss from 63
-pins to 3. The figures below are run 20's.
+ECO's new flops over the clock leaves (review rows R42, R43, E9 and E10).
+Its base sign-off (see [runs/21_signoff.rst](runs/21_signoff.rst)) took the
+slew misses at ss from 63 pins to 2, none at tt, with the same four SRAM
+loads, but failed the power grid's connectivity on both rails (2,000 pins
+and shapes cut off), which run 20 passed and whose cause was not found. Its
+ECO revision was not reached. The figures below are run 20's.
 
 | Revision | Status | Source |
 |---|---|---|
@@ -174,8 +173,14 @@ figure and cause. In short:
   nets: buf_16 drivers whose routes cross a macro row through a channel
   hundreds of microns off the straight line. Their cause is that each
   SRAM's port 0 faces away from the band, so the strips beyond the macro
-  rows hold logic tied to the band. Run 21 ran the round but has no figure
-  after it; the trial's is 3 pins.
+  rows hold logic tied to the band. Run 21's sign-off counts 2 pins at ss
+  after the round, both address pins of one SRAM, but its base fails the
+  grid check (below).
+- Run 21's base fails sign-off's grid connectivity on VPWR and VGND
+  (2,000 pins and shapes cut off, filler and hold-buffer pins at the west
+  core edge and whole met1 rails among them), and IR drop cannot run on
+  it. The grid's shapes equal the router's database's; the cause was not
+  found. Run 20 passed this check.
 - The router aborted (signal 6 in `GuideProcessor::genGuides`) when the
   repair stage's sizing round was run again from the database that the
   stage had saved before it (run 21), on 12 and on 8 threads. The same
