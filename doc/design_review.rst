@@ -492,7 +492,9 @@ the README, not here.
        slew pins at ss (63 before) and the same 4 SRAM loads.
      - Open. Run 21: 25 drivers made stronger, 2 buffered, 8 repeaters;
        sign-off counts 2 slew pins at ss (63 in run 20), but the run's
-       base fails grid connectivity, cause not found
+       base fails grid connectivity: the round's setup repair put in an
+       excluded probe cell (probec_p_8), and the stage now sets the
+       platform's excluded cells as dont-use; not yet run
    * - R43
      - The four SRAM read pins over their load have their capture register
        right above the pin, past the band-face halo, yet route up to 160 um

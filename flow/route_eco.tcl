@@ -9,6 +9,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+# The platform's excluded cells stay excluded here too: without this, run 21's setup repair
+# in the sizing round put a probec_p_8 in place of a buf_6 (wire18263), and sign-off then
+# found both supply nets cut in pieces
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Padding, the layer reserves and the flow's false path, as at global routing. On a routed
 # database no cell is moved out of the ECO site.

@@ -4,8 +4,9 @@ Run 21: driver sizing on the routed database (incomplete)
 Run 21 changes the routed repair stage (review rows R42 and R43) and the
 clip guard ECO (E9 and E10) on run 20's placement and routing. Its base
 reached sign-off in a third start and failed on the power grid's
-connectivity, a fault that run 20 did not have and whose cause was not
-found; the ECO revision was not reached. The latest sign-off without that
+connectivity, a fault that run 20 did not have: the stage's setup repair
+had put in a probe cell that the platform excludes (see below); the ECO
+revision was not reached. The latest sign-off without that
 fault is run 20's.
 
 ``make signoff`` ran in run 20's clone and build folder, brought to commit
@@ -112,11 +113,16 @@ and rtl.
 
 The grid's own shapes did not change: the router's database and the
 repair stage's both hold 21,364 VPWR boxes with 13,122 vias (and 21,478
-VGND boxes with 13,191 vias), counted by odb. The repair stage's database
-has 154,017 pins on each rail against 142,705 in the router's. Run 20,
-whose stage had neither the sizing round nor the held members, passed
-the grid check. What cut the rails off was not found before this record was
-written; a run on this base is not signed off until it is.
+VGND boxes with 13,191 vias), counted by odb. ``check_power_grid -net VPWR
+-dont_require_terminals`` passes on the stage's database saved before the
+sizing round and fails on its final one. Comparing the two, the round's
+setup repair (``repair_timing``, run since the worst setup slack was under
+0.05 ns) had replaced ``wire18263``, a buf_6, with
+``sky130_fd_sc_hd__probec_p_8``, a probe cell whose supply pins lie on met3
+to met5 and which the platform excludes (``DONT_USE_CELLS``); the stage did
+not apply that list. Commit after this record adds ``set_dont_use`` of the
+platform's list to the stage. The cause is found by this comparison and the
+cell's LEF; a run with the fix has not been made.
 
 The two slew pins left are address pins of ``u_line_delay.macro[2]``;
 their nets were not examined before this record was written.

@@ -240,7 +240,7 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - 543,239 um2 of cells, 48.1% of the area left by macros and halos
    * - 21
      - run 20's build from detailed routing, commit 90e3733: sizing round on the routed database (R42, R43), one new flop a leaf (E9)
-     - base sign-off after two stopped starts: slew 2 pins at ss (63 in run 20), the same 4 SRAM loads, slack and clocks pass, grid connectivity fails on both rails (cause not found); ECO not reached
+     - base sign-off after two stopped starts: slew 2 pins at ss (63 in run 20), the same 4 SRAM loads, slack and clocks pass, grid connectivity fails on both rails (an excluded probe cell put in by the stage's setup repair); ECO not reached
      - passes
      - 0
      - passes

@@ -29,8 +29,10 @@ ECO's new flops over the clock leaves (review rows R42, R43, E9 and E10).
 Its base sign-off (see [runs/21_signoff.rst](runs/21_signoff.rst)) took the
 slew misses at ss from 63 pins to 2, none at tt, with the same four SRAM
 loads, but failed the power grid's connectivity on both rails (2,000 pins
-and shapes cut off), which run 20 passed and whose cause was not found. Its
-ECO revision was not reached. The figures below are run 20's.
+and shapes cut off), which run 20 passed: the stage's setup repair had put
+in a probe cell (probec_p_8, supply pins on met3 to met5) that the platform
+excludes, and the stage now applies the platform's excluded list. Its ECO
+revision was not reached. The figures below are run 20's.
 
 | Revision | Status | Source |
 |---|---|---|
@@ -179,8 +181,10 @@ figure and cause. In short:
 - Run 21's base fails sign-off's grid connectivity on VPWR and VGND
   (2,000 pins and shapes cut off, filler and hold-buffer pins at the west
   core edge and whole met1 rails among them), and IR drop cannot run on
-  it. The grid's shapes equal the router's database's; the cause was not
-  found. Run 20 passed this check.
+  it. The stage's setup repair had swapped a buf_6 (`wire18263`) for
+  `probec_p_8`, a probe cell with supply pins on met3 to met5 that the
+  platform excludes; `flow/route_eco.tcl` now sets the platform's excluded
+  cells as dont-use. No run with that fix has been made.
 - The router aborted (signal 6 in `GuideProcessor::genGuides`) when the
   repair stage's sizing round was run again from the database that the
   stage had saved before it (run 21), on 12 and on 8 threads. The same
