@@ -84,8 +84,8 @@ Sign-off of the base
 --------------------
 
 ``signoff run signoff/rmf.toml --record`` on the fourth start's final
-database. The verdict line was not yet printed when this record was
-written (DRC still running); the checks that had ended:
+database ended SIGNOFF FAIL: 27 checks pass (DRC among them), grid and ir
+fail, electrical is open:
 
 ==============  ======  ====================================================
 Check           Result  Figure
@@ -102,7 +102,7 @@ grid            fail    connected: 2,000 pins and shapes cut off on each of
                         whole met1 rails among them
 ir              error   each rail "not in one piece", from the same cause
 slack, clocks   pass    45 of 45 and 16 of 16 items
-antenna,        pass
+antenna, drc,   pass
 routing, lvs
 ==============  ======  ====================================================
 
