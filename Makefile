@@ -162,7 +162,7 @@ $(RESULTS)/5_2_route_drt.odb: $(SUMS)/route.sum
 .PHONY: droute
 droute: $(RESULTS)/5_2_route_drt.odb
 
-# Post-route repair of timing, slew and antennas (route_eco.tcl), then filler cells
+# Post-route repair of timing, slew and antennas (route_eco.tcl), kept as 5_2_route_rep.odb
 ROUTE_ECO_INPUTS := $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_1_grt.sdc \
   $(addprefix $(PROJECT_DIR)/flow/,route_eco.tcl route_eco_rcx.tcl size_drivers.tcl route_midpoints.py setup.tcl route_settings.tcl detail_place.tcl \
   eco_members.tcl fill_prepare.tcl)
@@ -176,18 +176,45 @@ ROUTE_ECO ?= 1
 export RCX_RULES_slow := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export RCX_RULES_fast := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
-$(RESULTS)/5_route.odb: $(SUMS)/route_eco.sum
-ifeq ($(ROUTE_ECO),1)
+# Parasitics of a routed database at each corner with the kit's rules (route_eco_rcx.tcl)
+define extract_routed
 	for corner in slow fast; do \
 	  rules=$$(if [ $$corner = slow ]; then echo $(RCX_RULES_slow); else echo $(RCX_RULES_fast); fi); \
-	  ODB=$(RESULTS)/5_2_route_drt.odb SPEF=$(RESULTS)/5_2_route_drt_$$corner.spef RCX_RULES=$$rules \
-	    openroad -no_init -exit -threads $(THREADS) $(PROJECT_DIR)/flow/route_eco_rcx.tcl > $(LOGS)/5_2_route_eco_rcx_$$corner.log 2>&1 \
-	    || { tail -5 $(LOGS)/5_2_route_eco_rcx_$$corner.log; exit 1; }; \
+	  ODB=$(RESULTS)/$(1).odb SPEF=$(RESULTS)/$(1)_$$corner.spef RCX_RULES=$$rules \
+	    openroad -no_init -exit -threads $(THREADS) $(PROJECT_DIR)/flow/route_eco_rcx.tcl > $(LOGS)/$(1)_rcx_$$corner.log 2>&1 \
+	    || { tail -5 $(LOGS)/$(1)_rcx_$$corner.log; exit 1; }; \
 	done
+endef
+
+$(RESULTS)/5_2_route_rep.odb: $(SUMS)/route_eco.sum
+ifeq ($(ROUTE_ECO),1)
+	$(call extract_routed,5_2_route_drt)
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(PROJECT_DIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run
 	@cat $(REPORTS)/route_eco.rpt
+	mv $(RESULTS)/5_2_route.odb $@
 else
-	cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb
+	cp $(RESULTS)/5_2_route_drt.odb $@
+endif
+
+# Last fixes on the routed database (route_fix.tcl): the SRAM read nets routed first, and
+# repeaters where a stronger driver is not enough; then filler cells
+ROUTE_FIX_INPUTS := $(RESULTS)/5_2_route_rep.odb $(RESULTS)/5_1_grt.sdc \
+  $(addprefix $(PROJECT_DIR)/flow/,route_fix.tcl route_lib.tcl route_eco_rcx.tcl size_drivers.tcl route_midpoints.py \
+  setup.tcl route_settings.tcl detail_place.tcl eco_members.tcl fill_prepare.tcl)
+
+$(SUMS)/route_fix.sum: $(RESULTS)/5_2_route_rep.odb FORCE
+	$(call checksum,$(ROUTE_FIX_INPUTS),ROUTE_FIX=$(ROUTE_FIX) $(RCX_RULES_slow) $(RCX_RULES_fast),Detailed routing)
+
+# ROUTE_FIX=0 skips the last fixes
+ROUTE_FIX ?= 1
+
+$(RESULTS)/5_route.odb: $(SUMS)/route_fix.sum
+ifeq ($(ROUTE_FIX),1)
+	$(call extract_routed,5_2_route_rep)
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(PROJECT_DIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix run
+	@cat $(REPORTS)/route_fix.rpt
+else
+	cp $(RESULTS)/5_2_route_rep.odb $(RESULTS)/5_2_route.odb
 endif
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -295,7 +322,7 @@ bench-eco: eco-sources
 # the base's final database
 ECO_INPUTS := $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_synth.odb \
   $(addprefix $(PROJECT_DIR)/flow/,eco.tcl eco_cones.tcl eco_hookup.tcl route_settings.tcl detail_place.tcl eco_members.tcl setup.tcl \
-  size_drivers.tcl route_eco_rcx.tcl)
+  size_drivers.tcl route_eco_rcx.tcl guides.tcl)
 
 .PHONY: eco
 eco: eco-sources

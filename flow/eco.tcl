@@ -617,6 +617,10 @@ foreach name [dict keys $eco_touched] {
 }
 # The band runs close to full, so small overflows are left to the detailed router
 global_route -end_incremental -allow_congestion
+# Nets whose new guides run far around the band get guides over their pins' box instead
+# (guides.tcl; run 20: gather_samples[79], 47 um in the base, came back with 993 um)
+source $::env(PROJECT_DIR)/flow/guides.tcl
+note "guides: [llength [straighten_guides $touched]] of [llength $touched] nets to route given guides over their pins' box"
 
 # Detailed routing
 # The router can stop on a pin without an access point (DRT-1231) on an old cell beside
