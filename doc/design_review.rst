@@ -14,10 +14,11 @@ Rows R25 to R32 come from the first whole sign-off run of the frozen design
 (run 11), one for each class of miss, R33 from a replay case written after
 RTL freeze, R34 from tracing the rtl check's misses, R35 and R36 from runs 15
 and 16, R37 and R38 from run 17's sign-off, R39 and R40 from run 18's
-sign-off, R41 from run 19's, R42 and R43 from run 20's, E1 to E5 from a reading of the
+sign-off, R41 from run 19's, R42 and R43 from run 20's, R44 from runs 21
+and 22, E1 to E5 from a reading of the
 clip guard ECO plan against the requirements and the RTL where it attaches, E6
 and E7 from run 17's ECO revision, E8 from the ECO trials on runs 18 and 19,
-and E9 and E10 from run 20's ECO revision.
+E9 and E10 from run 20's ECO revision, and E11 from reading its guides.
 
 The last column names the run that covers each row. Directed bench runs are
 named by their ``+test`` argument, and replays of the reference model's cases
@@ -519,6 +520,38 @@ the README, not here.
        that port 0 faces the band, needs a new floorplan run.
      - Open for the read pins (trial on run 20's database); the routes
        again at run 21's stage (10 to 11 violations, stopped)
+   * - R44
+     - The guides that the global router gives the four SRAM read nets over
+       their load carry the detour themselves: for ``dout1[10]`` of
+       ``u_line_delay.macro[2]``, whose capture register sits 35 um above the
+       pin, they run 200 um west along the strip to the macro's edge, up the
+       channel and back east. Routed alone on those guides, with the 95 nets
+       on their straight path held out of the route, the four came back as
+       long as before (trial on run 21's database). Two address pins of the
+       same SRAM miss slew on a 1,370 um route from a buf_8 (1.097 and
+       0.961 ns at ss in run 22); a buf_16 took one under the limit on the
+       extracted wire and not the other.
+     - serious
+     - A last-fix stage after the routed repair (``flow/route_fix.tcl``, its
+       own make stage, so that it reruns alone). Each SRAM read net over its
+       load gets straight guides (met4 up from the pin's gcell to its loads'
+       row, met1 to met3 along that row) and is routed first, with the other
+       SRAM read nets on its path; the nets with wires on that path lose
+       their wires and, for that route, their pins (marking them special
+       instead stopped the router with DRT-0053), and are routed again after
+       it. A
+       driver over the slew or load limit is made stronger and judged again
+       on the same extraction before it is kept; where that is not enough,
+       the original driver stays and the wire gets a repeater halfway along
+       its routed path. Guides of rerouted nets that run more than three
+       times their pins' half perimeter (and 20 gcells) are replaced by
+       guides over that box (``flow/guides.tcl``). In a trial on run 21's
+       database (3 threads, slew judged at 0.70 ns) the four read nets went
+       from 268 to 347 um of wire to 40 to 70 um, the 140 nets held out came
+       back no more than half as long again, and the extraction after it
+       counted no load miss and 4 slew pins between 0.70 and 0.75 ns, setup
+       +0.129 ns and hold +0.031 ns.
+     - Run 23
    * - E1
      - CLIP as a sticky RW1C bit blames map N for clipping in map N+1, since
        about 1,040 cells of map N+1 pass the compare before map N's last word
@@ -629,3 +662,17 @@ the README, not here.
        violations on 14 nets left after each route again. No round runs
        until the ECO's own routes detour less.
      - Open (trial on run 20's base)
+   * - E11
+     - The nets that the ECO routes again come back far longer than in the
+       base because their new global guides run around the band, which the
+       incremental global route sees as full of detailed wires: in run 20's
+       ECO revision the guide of ``gather_samples[79]``, whose four pins lie
+       within 50 by 45 um, ran up to 160 um north and west and back, and the
+       detailed route followed it (993 um of wire, 47 um in the base).
+     - serious
+     - After the incremental global route, each net to be routed again whose
+       guides run more than three times its pins' half perimeter (and 20
+       gcells) gets guides over that box, grown by one gcell, on met1 to
+       met4 (``flow/guides.tcl``, as in R44); the detailed router, which can
+       move other nets' wires, finds room there.
+     - Run 23's ECO revision

@@ -248,6 +248,26 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - 0 router violations
      - not counted
      - not counted
+   * - 22
+     - run 20's build from detailed routing, commit c261e4d: the routed repair stage again, with the platform's excluded cells dont-use
+     - base sign-off: SIGNOFF FAIL, 28 checks pass (grid and ir again); slew 2 pins at ss, the same 4 SRAM loads, old views; stopped before the project scripts and the ECO
+     - +0.289
+     - 0
+     - passes
+     - not run again (run 20's)
+     - 0 router violations
+     - not counted
+     - not counted
+   * - 23
+     - run 22's repaired database, commit 906d753: last-fix stage (R44), ECO guides (E11)
+     - base sign-off: SIGNOFF FAIL on two stale pending rows and the old views only, every figure passing; run again under 2a1969e with them brought up to date (see the record)
+     - +0.289
+     - 0
+     - +0.030
+     - not run again (run 20's)
+     - 0 router violations; DRC clean
+     - 68,999 with the taps
+     - 543,711 um2 of cells
 
 Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``03_placed.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
@@ -256,4 +276,5 @@ Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``12_routed.rst``, ``13_signoff.rst``, ``14_detailed_route.rst``,
 ``15_global_route.rst``, ``16_detailed_route.rst``,
 ``16_clip_guard_trial.rst``, ``17_signoff.rst``, ``18_signoff.rst``,
-``19_signoff.rst``, ``20_signoff.rst`` and ``21_signoff.rst``.
+``19_signoff.rst``, ``20_signoff.rst``, ``21_signoff.rst`` and
+``23_signoff.rst`` (runs 22 and 23).

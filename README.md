@@ -10,70 +10,66 @@ per `clk_core` cycle (80 MHz), 1,046 cycles after its long-range cell arrived.
 The block is flat in sky130hd, with nine SRAM macros: four tile banks, four
 line-delay memories and the gain table.
 
-![Routed layout, run 20](runs/20_routed.png)
+![Routed layout, run 23](runs/23_routed.png)
 
-The design is not signed off. RTL freeze is declared at commit 83f6c19, the
-last change to `rtl/`, and the outline is frozen at 2,632.96 x 1,316.48 um
-(the plan's Outline section). The latest sign-off is run 20's: `make
-signoff` in a clean checkout of commit 5be4b81, resumed at the routed repair
-stage under commit e59d168 after a Makefile fault stopped it there (see
-[runs/](runs/runs.rst)). It passes setup, hold, port skew, clock-pin slew,
-antennas, routing, LVS, DRC, IR drop, equivalence, the rtl check and the
-benches, and ends SIGNOFF OPEN (30 checks pass) on one class, electrical:
-slew (63 pins at ss and 2 at tt, worst 1.272 ns against 0.75 ns) and four
-SRAM read pins over their load. Each miss is a row of `signoff/pending`
-with its figure and cause.
+RTL freeze is declared at commit 83f6c19, the last change to `rtl/`, and the
+outline is frozen at 2,632.96 x 1,316.48 um (the plan's Outline section).
 
-Run 21 adds a driver-sizing round to the routed repair stage and spreads the
-ECO's new flops over the clock leaves (review rows R42, R43, E9 and E10).
-Its base sign-off (see [runs/21_signoff.rst](runs/21_signoff.rst)) took the
-slew misses at ss from 63 pins to 2, none at tt, with the same four SRAM
-loads, but failed the power grid's connectivity on both rails (2,000 pins
-and shapes cut off), which run 20 passed: the stage's setup repair had put
-in a probe cell (probec_p_8, supply pins on met3 to met5) that the platform
-excludes, and the stage now applies the platform's excluded list. Its ECO
-revision was not reached. The figures below are run 20's.
+The base revision reached SIGNOFF PASS in run 23: `signoff run
+signoff/rmf.toml --record` on run 23's build under commit 2a1969e, 30
+checks passing (slack, clocks, electrical, antenna, routing, DRC, LVS, grid,
+IR drop, equivalence, the rtl check and the benches among them), with
+`signoff/pending` holding no row of the base. Run 23 is not a
+clean-checkout run: its build went on from run 20's detailed routing (a
+clean checkout of commit 5be4b81) through run 22's routed repair stage and
+run 23's new last-fix stage (`flow/route_fix.tcl`, review row R44), and the
+first sign-off of run 23 failed only on the checkout's old views and two
+stale pending rows, which were then brought up to date (see
+[runs/23_signoff.rst](runs/23_signoff.rst)). `make signoff` from a clean
+checkout has not yet been run on the current commit, so release 1.0 is not
+declared.
 
 | Revision | Status | Source |
 |---|---|---|
-| Base (ID revision 0x01, ships) | SIGNOFF OPEN on slew (63 pins at ss, 2 at tt) and SRAM loads (4 pins); antennas now pass | run 20 |
-| Clip guard ECO (ID revision 0x02) | SIGNOFF OPEN in run 20 on its base (run again with its pending rows brought up to date): 28 checks pass (equiv, rtl, frozen with 141 cells added and 23 moved, routing, DRC, LVS), open setup (-0.908 ns on 3 STATUS read endpoints), slew and load (571 pins at ss, 18 loads) and clock-pin slew (179 ps on 9 pins); antennas and port skew pass | run 20 |
+| Base (ID revision 0x01, ships) | SIGNOFF PASS, 30 checks, on run 23's resumed build; not yet from a clean checkout | run 23 |
+| Clip guard ECO (ID revision 0x02) | SIGNOFF OPEN in run 20 on its base (run again with its pending rows brought up to date): 28 checks pass (equiv, rtl, frozen with 141 cells added and 23 moved, routing, DRC, LVS), open setup (-0.908 ns on 3 STATUS read endpoints), slew and load (571 pins at ss, 18 loads) and clock-pin slew (179 ps on 9 pins); not yet signed off on run 23's base | run 20 |
 
 ## Targets and results
 
-Figures from run 20 (clean checkout of commit 5be4b81, resumed at the
-routed repair stage under commit e59d168) unless another run is named. Slack is at
-ss_100C_1v60 for setup and at every corner for hold, with 5% OCV and the
-specification's uncertainties, on parasitics extracted from the routed
-layout. The SRAMs have only a typical timing view, so paths through their
-pins are estimates.
+Figures from run 23 (run 20's clean checkout of commit 5be4b81, resumed
+from its detailed routing through run 22's routed repair and run 23's
+last-fix stage, signed off again under commit 2a1969e) unless another run
+is named. Slack is at ss_100C_1v60 for setup and at every corner for hold,
+with 5% OCV and the specification's uncertainties, on parasitics extracted
+from the routed layout. The SRAMs have only a typical timing view, so paths
+through their pins are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core setup | 12.5 ns period, 0.4 ns uncertainty | +0.285 ns at ss (+0.280 in run 19) | run 20 |
-| Hold | 50 ps uncertainty, at every corner | +0.031 ns at ff (+0.049 in run 19) | run 20 |
-| Port skew | port registers within 0.5 ns of the mean clock arrival | 0.452 ns at ss | run 20 |
-| Clock tree | clock-pin slew at most 150 ps at tt | 127 ps at worst, no pin over; mean arrival over the clk_core registers 5.60 ns at ss | run 20 |
-| Throughput | one cell per cycle | `bench_cycles_per_cell` 1.0 | run 20 |
-| Latency | constant, at most 1,048 cycles | 1,046 in every run, spread 0 | run 20 |
-| Size | about 36,000 cells | 56,413 cells after synthesis at `DOPPLER_REFS` 3, 68,970 placed with taps; 543,239 um2 of cells | run 20 |
-| Utilization | 46% of the area left by macros and halos | 48.1% of 1,171,784 um2 (cells and taps, routed; floorplan check fails at 46 +- 2) | run 20 |
-| Outline | 2:1, long edges north and south | die 2,632.96 x 1,316.48 um (3,466,239 um2), frozen | run 20 |
-| Routing layers | met1 to met4 | no signal or supply shape on met5 | run 20 |
-| Detailed route | no violation | 0 router violations, no short, no open | run 20 |
-| DRC | none | clean | run 20 |
-| LVS | clean | clean | run 20 |
-| Antennas | none | none (1 net in run 19) | run 20 |
-| Slew and load | Liberty and SDC limits | 63 pins over 0.75 ns at ss and 2 at tt (98 at ss in run 19), 4 SRAM read pins over their load | run 20 |
-| Static IR drop | 2% per rail, 6 mW per macro | 0.41% (7.5 mV), fed at the assumed met5 crossings | run 20 |
-| Power | | 133.9 mW on the sustained workload | run 20 |
-| Scan | full scan, seven clk_core chains and one clk_reg chain | 836/837/836/836/836/837/836 and 87 flops, shift passes | run 20 |
-| ECO site | 35 +- 5% until the ECO | 34.0% on the final database; two sample registers sized up by the routed repair lie more than 20 um outside it | run 20 |
-| Equivalence | final netlist equal to the synthesized one | pass | run 20 |
-| Netlist against RTL | | pass | run 20 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | run 20 |
-| Coverage | 90% of lines and branches | 99.1% and 97.7% | run 20 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, electrical open (the recorded run failed only on run 19's stale antenna row and the old committed views, and was run again with both brought up to date) | run 20 |
+| clk_core setup | 12.5 ns period, 0.4 ns uncertainty | +0.289 ns at ss (+0.285 in run 20) | run 23 |
+| Hold | 50 ps uncertainty, at every corner | +0.030 ns at ff | run 23 |
+| Port skew | port registers within 0.5 ns of the mean clock arrival | 0.449 ns at ss | run 23 |
+| Clock tree | clock-pin slew at most 150 ps at tt | 127 ps at worst, no pin over; mean arrival over the clk_core port registers 5.600 ns at ss | run 23 |
+| Throughput | one cell per cycle | `bench_cycles_per_cell` 1.0 | run 23 |
+| Latency | constant, at most 1,048 cycles | 1,046 in every run, spread 0 | run 23 |
+| Size | about 36,000 cells | 56,413 cells after synthesis at `DOPPLER_REFS` 3, 68,999 placed with taps; 543,711 um2 of cells | run 23 |
+| Utilization | 46% of the area left by macros and halos | 48.1% of 1,171,784 um2 (cells and taps, routed; floorplan check fails at 46 +- 2) | run 23 |
+| Outline | 2:1, long edges north and south | die 2,632.96 x 1,316.48 um (3,466,239 um2), frozen | run 23 |
+| Routing layers | met1 to met4 | no signal or supply shape on met5 | run 23 |
+| Detailed route | no violation | 0 router violations, no short, no open | run 23 |
+| DRC | none | clean | run 23 |
+| LVS | clean | clean | run 23 |
+| Antennas | none | none | run 23 |
+| Slew and load | Liberty and SDC limits | no pin over (63 slew pins at ss and 4 SRAM read pins over their load in run 20) | run 23 |
+| Static IR drop | 2% per rail, 6 mW per macro | 0.41% (7.46 mV), fed at the assumed met5 crossings | run 23 |
+| Power | | 133.9 mW on the sustained workload | run 23 |
+| Scan | full scan, seven clk_core chains and one clk_reg chain | 836/837/836/836/836/837/836 and 87 flops, shift passes | run 23 |
+| ECO site | 35 +- 5% until the ECO | 34.7% on the final database, every member inside (floorplan check item passes) | run 23 |
+| Equivalence | final netlist equal to the synthesized one | pass | run 23 |
+| Netlist against RTL | | pass | run 23 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | run 23 |
+| Coverage | 90% of lines and branches | 99.1% and 97.7% | run 23 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (on the resumed build; the first sign-off of run 23 failed only on the old committed views and two stale pending rows) | run 23 |
 
 Cell counts are far above the planned 36,000 because the mapping averages
 6.5 um2 a cell. `DOPPLER_REFS` is 3, the accepted value (3 to 8) that comes
@@ -131,7 +127,10 @@ on the base's final database (`make eco`), its views, and runs `signoff run
 signoff/rmf_eco.toml --record`, the scan shift, the floorplan check (with
 the ECO site reported, not judged) and the four-state check on it (`make
 signoff-eco`). It takes several hours and runs outside CI. The routed
-repair stage (`flow/route_eco.tcl`) is part of it; `ROUTE_ECO=0` skips it.
+repair stage (`flow/route_eco.tcl`) and the last-fix stage after it
+(`flow/route_fix.tcl`: SRAM read nets routed first on straight guides,
+repeaters where a stronger driver is not enough) are part of it;
+`ROUTE_ECO=0` and `ROUTE_FIX=0` skip them.
 `make views` writes the hand-off views of a routed revision into
 `build/flow/views/$(VARIANT)`: GDS, abstract LEF, Liberty and SPEF at ss, tt
 and ff (each timing model in a session of its own), netlists with and
@@ -141,8 +140,9 @@ from its ECO database.
 
 Other targets: `make synth`, `floorplan`, `global_place`, `place`, `cts`,
 `groute`, `droute` (detailed routing alone), `route` (the repair stage on
-the routed database, `flow/route_eco.tcl`, unless `ROUTE_ECO=0`, then
-fillers), `gds`, `clock-latency` (clock
+the routed database, `flow/route_eco.tcl`, unless `ROUTE_ECO=0`, the
+last-fix stage, `flow/route_fix.tcl`, unless `ROUTE_FIX=0`, then fillers),
+`gds`, `clock-latency` (clock
 latency by segment at each corner, after a sign-off run), `picture`, `picture-final`, `coverage`, `unit` (the
 unit benches), `unit-eco` (the unit benches on the clip guard revision's
 sources, brought to it by `eco/unit.patch`), `scan-shift` and `doppler-refs`. Every result is rebuilt from
@@ -154,57 +154,31 @@ is needed; sign-off's clock checks still apply.
 
 ## Open items
 
-Every check that failed in run 20 is a row of `signoff/pending`, with its
-figure and cause. In short:
+The base has no row in `signoff/pending`; each miss of the ECO revision is
+a row there, with its figure and cause. In short:
 
-- Antennas pass in run 20 (1 net in run 19). The routed repair stage
-  (`flow/route_eco.tcl`, review rows R40 and R41) now repairs on each
-  corner's extraction with the kit's own rules and cut resistances.
-- Slew: 63 pins over 0.75 ns at ss and 2 at tt in run 20 (98 at ss in run
-  19). The worst, 1.272 ns, is a net from a clkbuf_1 that the repair stage
-  itself inserted to a buffer 340 um away; the rest, up to 0.996 ns, are
-  inputs of placement buffers, antenna diodes and SRAM address pins on
-  long routed nets. The resizer chooses and sizes its buffers by its own
-  wire estimate, which sees neither the routed detours nor such a load. A
-  placement slew margin of 50% (`SLEW_MARGIN`) stopped `repair_design` on
-  signal 11 in `3_4_place_resized`, so it stays at 20%. The repair stage
-  now ends with a sizing round on a new kit extraction
-  (`flow/size_drivers.tcl`): a stronger driver by the ratio of the miss,
-  and a repeater halfway along the routed path (`flow/route_midpoints.py`)
-  where the driver is already the strongest. Seven of the misses are such
-  nets: buf_16 drivers whose routes cross a macro row through a channel
-  hundreds of microns off the straight line. Their cause is that each
-  SRAM's port 0 faces away from the band, so the strips beyond the macro
-  rows hold logic tied to the band. Run 21's sign-off counts 2 pins at ss
-  after the round, both address pins of one SRAM, but its base fails the
-  grid check (below).
-- Run 21's base fails sign-off's grid connectivity on VPWR and VGND
-  (2,000 pins and shapes cut off, filler and hold-buffer pins at the west
-  core edge and whole met1 rails among them), and IR drop cannot run on
-  it. The stage's setup repair had swapped a buf_6 (`wire18263`) for
-  `probec_p_8`, a probe cell with supply pins on met3 to met5 that the
-  platform excludes; `flow/route_eco.tcl` now sets the platform's excluded
-  cells as dont-use. No run with that fix has been made.
+- `make signoff` from a clean checkout, in one go, has not been run since
+  run 20; run 23's pass is on a build resumed from run 20's detailed
+  routing. Release 1.0 waits for it and for the ECO revision.
+- The last-fix stage (`flow/route_fix.tcl`, review row R44) took the four
+  SRAM read nets from 268 to 347 um of wire to 40 to 70 um by giving them
+  straight guides and routing them before the nets on their path, and
+  repeated the one address net that a buf_16 could not carry (run 23). It
+  holds the nets on the read nets' paths out of the first route by taking
+  their pins off them for that route; marking them special instead
+  stopped the router (DRT-0053). Its routing steps are in
+  `flow/route_lib.tcl`, of which the routed repair stage
+  (`flow/route_eco.tcl`) still keeps its own copy, so that its database
+  from run 22 stayed valid.
 - The router aborted (signal 6 in `GuideProcessor::genGuides`) when the
   repair stage's sizing round was run again from the database that the
   stage had saved before it (run 21), on 12 and on 8 threads. The same
   round had run in one session without it. The cause is not known.
-- Four SRAM read pins over their load (up to 73.0 fF against 27.6 fF). Each
-  net is a 35 um hop from the pin face to its capture register, and its
-  route runs up to 160 um along the band above the pin face, whose
-  horizontal tracks are nearly full. The resizer's estimate sees no miss
-  there, so repair leaves them, and routing them again brought back the
-  same detour. Removing the wires that cross each pin's straight corridor
-  (91 for one pin) and routing them again with it made the worst load
-  heavier in a trial (85 fF against 73), so it is not used. The plan's
-  fallback, macro rows turned so that port 0 faces the band, needs a new
-  floorplan run (review row R43).
-- The floorplan check fails two items on the routed database: utilization,
-  48.1% of the area left by macros and halos against 46 +- 2%, since
-  diodes and the routed repair add cells; and the ECO site, since the
-  routed repair sized up two gather sample registers, which were then
-  legalized more than 20 um outside the site (it keeps its blockages on
-  the routed database). Every other item passes.
+- The floorplan check fails utilization on the routed database: 48.1% of
+  the area left by macros and halos against 46 +- 2%, since diodes and the
+  routed repair add cells (run 23). Its ECO site item passes in run 23
+  (34.7%, every member inside), since the routed repair now holds the
+  site's members. Every other item passes.
 - The first global route clears its overflow only after all its extra
   iterations and a second round (review row R35), in run 20 as before.
 - The band between the macro rows has about as many horizontal tracks (met1
@@ -246,6 +220,6 @@ figure and cause. In short:
   assertions run only in its unit bench (`tests/unit/back`).
 - `make scan-shift` checks chain lengths and data, not the order of the flops
   in a chain, and runs shift only, with the SRAMs as stubs.
-- The base's views are committed in `views/base` from run 20, with
-  `[[rebuilt]]` entries. The clip guard revision's views are built by `make signoff` (run 20) and not committed. Release
+- The base's views are committed in `views/base` from run 23, with
+  `[[rebuilt]]` entries (all nine equal in run 23's second sign-off). The clip guard revision's views are built by `make signoff` (run 20) and not committed. Release
   1.0 is not declared.
