@@ -198,15 +198,16 @@ treat the two clocks as asynchronous too.
 
 The ``clk_core`` tree is built inside the block and starts at a clock buffer
 beside the clock port. Its mean insertion delay over the registers, which
-every port budget counts from, on the routed layout of run 20 (clean
-checkout of commit 5be4b81, sign-off parasitics) was:
+every port budget counts from, on the routed layout of run 23 (run 20's
+clean checkout of commit 5be4b81 resumed from detailed routing through the
+routed repair and last-fix stages; sign-off parasitics), was:
 
 ==============  ============  ============
 Corner          ``clk_core``  ``clk_reg``
 ==============  ============  ============
-ss_100C_1v60    5.60 ns       2.34 ns
+ss_100C_1v60    5.60 ns       2.33 ns
 tt_025C_1v80    3.12 ns       1.34 ns
-ff_n40C_1v95    2.06 ns       0.89 ns
+ff_n40C_1v95    2.07 ns       0.89 ns
 ==============  ============  ============
 
 The standalone SDCs of the views state the same figures.
@@ -225,26 +226,26 @@ If they see it later, the difference comes off the 5.0 ns, and if they see
 it earlier, it comes off the hold margin, since the minimum input delay is 0.
 Sign-off holds the block's port registers, the scan chain ends among
 them, within 0.5 ns of the mean arrival over all the clock's registers
-(0.452 ns at ss in run 20).
+(0.449 ns at ss in run 23).
 
 ``make clock-latency`` also splits the latency of every ``clk_core`` register
-by segment. On run 20's final database at ss, in ns:
+by segment. On run 23's final database at ss, in ns:
 
 =============================  =======  =======  =======
 Segment                        Minimum  Mean     Maximum
 =============================  =======  =======  =======
-Trunk from the west pin         3.709    4.411    6.226
+Trunk from the west pin         3.711    4.413    6.228
 Clock gate                      0.000    0.283    0.435
-Buffers below the gate          0.000    1.182    2.729
-Leaf wire                       0.000    0.002    0.019
-Register clock pin              4.688    5.879    7.144
+Buffers below the gate          0.000    1.181    2.653
+Leaf wire                       0.000    0.002    0.020
+Register clock pin              4.694    5.880    7.128
 =============================  =======  =======  =======
 
 Of the 5,854 ``clk_core`` registers, 5,034 sit behind a clock gate (mean
 5.98 ns) and 820 are ungated (mean 5.26 ns). The 18 SRAM clock pins see
-5.18 to 6.73 ns. At tt the register clock pins see 2.64 to 3.96 ns (mean
+5.19 to 6.73 ns. At tt the register clock pins see 2.64 to 3.95 ns (mean
 3.28 ns), and at ff 1.76 to 2.59 ns (mean 2.17 ns). No register clock pin
-sees more than 127 ps of slew at tt (run 20).
+sees more than 127 ps of slew at tt (run 23).
 
 In run 11 the port drove about 1.3 mm of wire to the tree's root near the
 centre of the block, which took about 1.0 ns with the buf_4 driving cell of
@@ -308,9 +309,11 @@ shift    1            1              both at 25 MHz
 
 Every register is a scan flop. Chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``, and no chain crosses a clock domain. The lengths below are
-those of run 13, and run 16's placed database has the same ones. The clip
-guard ECO adds its 8 new flops to chains 3 and 4 (on run 11's database so
-far), so those chains are longer in that revision. ``rmf_scan_chains.csv``
+those of run 23's final database (the same since run 13). The clip guard
+ECO adds each of its 8 new flops to the nearest ``clk_core`` chain, away
+from a chain's end: chains 1 to 5 each gain one or two (836/838/838/838/
+838/838/836 and 87 in runs 20 and 23), so those chains are longer in that
+revision. ``rmf_scan_chains.csv``
 and ``rmf_scan_order.csv`` give each revision's own chains.
 
 =======  ==========  =====
@@ -331,8 +334,8 @@ takes its reset straight from the port and shifting through the synchronizer
 flops never resets it. The tester must therefore hold ``rst_core_n`` and
 ``rst_reg_n`` high while it shifts. While ``scan_en`` is high the clock gates
 are forced on through their test enable, and the chip selects of all nine
-SRAMs are held inactive, so a shift never reads or writes a macro. In run 13
-``make scan-shift`` shifted through all eight chains on the routed database
+SRAMs are held inactive, so a shift never reads or writes a macro. In run 23
+``make scan-shift`` shifted through all eight chains on the final database
 (3,668 cycles at 40 ns).
 
 Power
@@ -356,26 +359,27 @@ A coarser mesh gives a larger drop inside the block.
 =================================  =========================  ======
 Figure                             Value                      Run
 =================================  =========================  ======
-Power, sustained workload, tt      133.9 mW                   19
-Current per rail                   74.4 mA (133.9 mW /        19,
+Power, sustained workload, tt      133.9 mW                   23
+Current per rail                   74.4 mA (133.9 mW /        23,
                                    1.8 V, derived)            derived
-Static IR drop per rail            0.41% (7.5 mV) against     19
+Static IR drop per rail            0.41% (7.46 mV) against    23
                                    the 2% (36 mV) budget
 =================================  =========================  ======
 
 The block's drop adds to the chip mesh's, so the chip must leave the block
-its share of the 2% budget. Run 19's 7.5 mV holds only for the assumed mesh.
+its share of the 2% budget. Run 23's 7.46 mV holds only for the assumed mesh.
 
 For power and IR drop, the sign-off configuration adds the specification's
 assumption of 6 mW to each of the nine macros. The SRAM model's own power per
-macro has not been measured against that assumption. Run 19's power check put
+macro has not been measured against that assumption. Run 23's power check put
 83.3 mW of its 133.9 mW in the macros, with the 6 mW added to each included.
 
 Open items
 ----------
 
-The block is not signed off, and the clip guard revision has not been signed
-off either. ``signoff/pending`` lists every check that is not met, with its
+The base reached SIGNOFF PASS in run 23, on a build resumed from run 20's
+detailed routing; a ``make signoff`` from a clean checkout has not yet
+confirmed it. The clip guard revision is not signed off. ``signoff/pending`` lists every check that is not met, with its
 figure and cause, and the README gives the latest results and open items.
 Every figure that crosses an SRAM pin rests on the typical-only SRAM model
 and is an estimate.

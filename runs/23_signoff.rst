@@ -143,9 +143,24 @@ Project scripts
 ---------------
 
 On the final database the scan shift passes every chain (836/837/836/836/
-836/837/836 and 87 flops, 3,668 cycles at 40 ns) and the four-state check
-passes. The floorplan check fails one item, utilization: 48.1% of the
+836/837/836 and 87 flops, 3,668 cycles at 40 ns), the four-state check
+passes and the ``DOPPLER_REFS`` 3, 6 and 8 benches pass (119 s). The floorplan check fails one item, utilization: 48.1% of the
 1,171,784 um2 left by macros and halos against 46 +- 2%, as in runs 19 and
 20. Its ECO site item passes: 34.7% dense, with every sample register and
 select gate inside, since the routed repair now holds the site's members.
 Every other item passes.
+
+``make clock-latency`` on the sign-off parasitics, ``clk_core`` at ss, in ns
+(minimum, mean, maximum over 5,854 registers)::
+
+    trunk from the west pin         3.711  4.413  6.228
+    clock gate                      0.000  0.283  0.435
+    buffers below the gate          0.000  1.181  2.653
+    leaf wire                       0.000  0.002  0.020
+    register clock pin              4.694  5.880  7.128
+    behind a clock gate             5.335  5.981  7.128 (5034)
+    ungated                         4.694  5.263  6.231 (820)
+    SRAM clock pins                 5.189  5.942  6.733 (18)
+
+At tt the register clock pins see 2.642 to 3.948 ns (mean 3.278), at ff
+1.757 to 2.588 ns (mean 2.168).
