@@ -339,9 +339,11 @@ ECO_ROUTE_END_ITERATION := 10
 # Sizing rounds on the kit's extraction after the ECO's route (flow/eco.tcl, review row E10).
 # In a trial on run 20's base (4 threads) the first round sized 115 drivers and 4 cells on
 # setup paths, and its route of their nets then ran for over an hour, with 40 violations on
-# 14 nets left after each route again; that is more than a release run has time for, so no
-# round runs until the ECO's own routes detour less.
-ECO_REPAIR_ROUNDS := 0
+# 14 nets left after each route again. With the rerouted nets' guides kept near their pins
+# (flow/guides.tcl, review row E11) run 23's ECO routed to zero, and its own check on the
+# kit's extraction read -0.896 ns on the STATUS read path, where new gates (a nand2_1 among
+# them) drive 0.11 to 0.16 pF at up to 2 ns of slew; one sizing round runs.
+ECO_REPAIR_ROUNDS := 1
 ECO_FLIP_FILE := $(FLOW_DIR)/objects/sky130hd/rmf/eco/flip.txt
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_INPUTS)

@@ -854,6 +854,7 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
     }
   }
   global_route -end_incremental -allow_congestion
+  note "guides ($round): [llength [straighten_guides [dict values $nets]]] of [dict size $nets] nets to route given guides over their pins' box"
   route_touched
   antenna_rounds repair_$round
 }
