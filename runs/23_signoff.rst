@@ -164,3 +164,51 @@ Every other item passes.
 
 At tt the register clock pins see 2.642 to 3.948 ns (mean 3.278), at ff
 1.757 to 2.588 ns (mean 2.168).
+
+Clip guard ECO on run 23's base
+-------------------------------
+
+``make signoff`` went on to the ECO (commit 906d753: one new flop a clock
+leaf, review row E9; guides near their pins for the rerouted nets, E11;
+no sizing round after the route). From ``eco.rpt``::
+
+    cells added: 131 (8 flops), removed: 97
+    placement: 131 new cells, 62 of them in the ECO site, 0 cells moved, new cells at most 46.778 um from their targets
+    scan chain lengths: 836/838/838/838/838/838/836/87
+    sizing: 40 new and 27 old drivers sized up
+    repair: 10 cells added, 46 of the ECO's cells and 0 old cells resized
+    placement after repair: 141 new cells, 23 cells moved, 0 of them mirrored
+    guides: 37 of 479 nets to route given guides over their pins' box
+    route antenna check 1: 21 nets with new violations
+    route antenna round 1: 21 diodes added
+    route antenna check 2: 0 nets with new violations
+    nets rerouted: 483, routing violations: 0 on them, 0 in all
+    ECO site: 34.7% dense before, 40.0% after
+    cells added: 162 in all, 141 without the 21 antenna diodes (10 of them by repair), removed: 97
+    proof of the patched database: 9039 pins, 0 differ
+    gather region worst setup slack at ss: 0.958 ns before, 0.588 ns after
+    new and changed pins, setup at slow: -0.896 ns
+    new and changed pins, hold at fast: 0.039 ns
+
+The eight new flops took eight different leaves. The first route's
+violations fell 5,973, 1,714, 1,615 ... 65, 51, 51 and reached 0 at the
+tenth iteration.
+
+``signoff run signoff/rmf_eco.toml`` was stopped by hand after its timing
+checks, to free the machine for the next ECO run (below), so DRC, LVS, the
+rtl check, power, IR drop, gatesim and mutants did not run on this
+revision. Of what ran: lock, design, size, structure, bench, crossings,
+antenna, placement, equiv, grid, parasitics, corners, macros, coverage,
+frozen (141 cells added, 23 moved) and clocks passed; clock-pin slew,
+which run 20's revision missed on 9 pins, passes. Open:
+
+- setup -0.896 ns at ss on 3 endpoints, ``u_reg_if.core_addr[8]`` to
+  ``u_regs.core_rdata[4]`` through the new STATUS read gates, which drive
+  long wires between them (``eco_cell_105``, a nand2_1, 127 fF at 2.0 ns
+  of slew; ``eco_cell_123``, an a221o_2, 155 fF);
+- 347 pins over the slew limit at ss and 43 at tt (571 and 93 in run 20),
+  and 8 over their load at ss (18), worst ``eco_cell_123/C1`` at 2.013 ns
+  and ``eco_cell_105/Y`` at 127.1 fF against 93.4 fF.
+
+The ECO script then gained one sizing round on the kit's extraction after
+its route (``ECO_REPAIR_ROUNDS`` 1, commit a85d2eb).
