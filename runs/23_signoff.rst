@@ -194,13 +194,14 @@ The eight new flops took eight different leaves. The first route's
 violations fell 5,973, 1,714, 1,615 ... 65, 51, 51 and reached 0 at the
 tenth iteration.
 
-``signoff run signoff/rmf_eco.toml`` was stopped by hand after its timing
-checks, to free the machine for the next ECO run (below), so DRC, LVS, the
-rtl check, power, IR drop, gatesim and mutants did not run on this
-revision. Of what ran: lock, design, size, structure, bench, crossings,
-antenna, placement, equiv, grid, parasitics, corners, macros, coverage,
-frozen (141 cells added, 23 moved) and clocks passed; clock-pin slew,
-which run 20's revision missed on 9 pins, passes. Open:
+``signoff run signoff/rmf_eco.toml`` was stopped by hand after its slack
+and electrical checks, to free the machine for the next ECO run (below),
+so clocks, routing, DRC, LVS, the rtl check, power, IR drop, gatesim and
+mutants did not run on this revision; whether the one-flop-a-leaf change
+cures run 20's clock-pin slew is not measured. Of what ran: lock, design,
+size, structure, bench, crossings, antenna, placement, equiv, grid,
+parasitics, corners, macros, coverage and frozen (141 cells added, 23
+moved) passed. Open:
 
 - setup -0.896 ns at ss on 3 endpoints, ``u_reg_if.core_addr[8]`` to
   ``u_regs.core_rdata[4]`` through the new STATUS read gates, which drive
