@@ -639,8 +639,9 @@ the README, not here.
      - moderate
      - Each leaf takes one new flop at most, the nearest free leaf of the
        flop's own clock (``flow/eco.tcl``, ``flow/eco_hookup.tcl``).
-     - Open. In a trial on run 20's base the eight flops took eight leaves;
-       no sign-off has run on it yet
+     - Open. In run 23's ECO the eight flops took eight leaves; its
+       sign-off was stopped before the clock check, so the slew is not yet
+       measured
    * - E10
      - The ECO sizes and repairs its nets on placement estimates, and its
        own check after routing read the platform's single extraction on one
@@ -659,9 +660,13 @@ the README, not here.
        the extraction after the route read setup -1.677 ns, 528 slew pins
        and 18 loads; the first round sized 115 drivers and 4 cells on setup
        paths, and the route of their nets ran for over an hour with 40
-       violations on 14 nets left after each route again. No round runs
-       until the ECO's own routes detour less.
-     - Open (trial on run 20's base)
+       violations on 14 nets left after each route again. With E11's
+       guides, run 23's ECO routed to zero and its own check on the kit's
+       extraction read -0.896 ns on the STATUS read path (new gates at the
+       sizes chosen on placement estimates, a nand2_1 driving 127 fF at
+       2.0 ns), so one round runs (``ECO_REPAIR_ROUNDS`` 1), its nets given
+       E11's guides too.
+     - Open (trial on run 20's base; run 23's ECO without the round)
    * - E11
      - The nets that the ECO routes again come back far longer than in the
        base because their new global guides run around the band, which the
@@ -675,4 +680,6 @@ the README, not here.
        gcells) gets guides over that box, grown by one gcell, on met1 to
        met4 (``flow/guides.tcl``, as in R44); the detailed router, which can
        move other nets' wires, finds room there.
-     - Run 23's ECO revision
+     - Run 23's ECO revision: 37 of 479 nets given such guides, routed to
+       zero; 347 slew pins at ss and 8 loads at sign-off (571 and 18 in
+       run 20)

@@ -32,7 +32,7 @@ declared.
 | Revision | Status | Source |
 |---|---|---|
 | Base (ID revision 0x01, ships) | SIGNOFF PASS, 30 checks, on run 23's resumed build; not yet from a clean checkout | run 23 |
-| Clip guard ECO (ID revision 0x02) | SIGNOFF OPEN in run 20 on its base (run again with its pending rows brought up to date): 28 checks pass (equiv, rtl, frozen with 141 cells added and 23 moved, routing, DRC, LVS), open setup (-0.908 ns on 3 STATUS read endpoints), slew and load (571 pins at ss, 18 loads) and clock-pin slew (179 ps on 9 pins); not yet signed off on run 23's base | run 20 |
+| Clip guard ECO (ID revision 0x02) | Not signed off. On run 23's signed-off base the ECO adds 141 cells (goal 150), moves 23, routes to zero and proves the patched database; its sign-off, stopped after the timing checks, misses setup by 0.896 ns on 3 STATUS read endpoints and has 347 slew pins at ss and 8 loads over their limits (run 20: -0.908 ns, 571 pins, 18 loads, clock-pin slew on 9 pins) | runs 23, 20 |
 
 ## Targets and results
 
@@ -188,23 +188,22 @@ a row there, with its figure and cause. In short:
   integration notes). The trunk from the west pin takes 4.4 ns of it on
   average, and the registers behind clock gates see 0.7 ns more than the
   ungated ones.
-- Clip guard ECO (run 20, on run 20's base): the script adds 141 cells
+- Clip guard ECO (run 23, on run 23's base): the script adds 141 cells
   (goal 150), moves 23, routes to zero and proves the patched database
   against the reference (9,039 pins). A run whose router stops on a pin
   without access is run again with that cell mirrored (review row E8); on
-  this base no cell needed it. Sign-off misses setup by 0.908 ns on the
-  STATUS read path, 571 slew pins at ss and 18 loads, mostly the gather's
-  sample register nets that gained the clip compare's loads (the script
-  sizes old drivers on placement estimates only), and clock-pin slew of
-  179 ps on 9 pins of the leaves that took the new flops. The ECO
-  revision's views are built by `make signoff` and not committed. The ECO
-  now gives each leaf one new flop at most (review row E9; in a trial the
-  eight flops took eight leaves) and reads its closing figures on the
-  kit's extraction at each corner. Its sample register and read-mux nets
-  detour around the site when routed again (990 um for a 47 um net in run
-  20), which sizing cannot mend: a trial round of sizing on the kit's
-  extraction took over an hour to route, so `ECO_REPAIR_ROUNDS` is 0
-  (review row E10).
+  this base no cell needed it. Each clock leaf now takes one new flop at
+  most (E9: eight flops on eight leaves), and nets routed again whose new
+  guides run far around the band get guides over their pins' box (E11: 37
+  of 479 nets). Its sign-off was stopped after the timing checks: setup
+  misses by 0.896 ns on the STATUS read path, whose new gates drive long
+  wires at the sizes chosen on placement estimates (a nand2_1 at 127 fF
+  and 2.0 ns of slew), and 347 pins at ss are over the slew limit and 8
+  over their load (571 and 18 in run 20). Clock-pin slew, DRC and LVS were
+  not checked on it. The ECO now ends with one sizing round on the kit's
+  extraction (`ECO_REPAIR_ROUNDS` 1, review row E10); no run with it has
+  finished. The ECO revision's views are built by `make signoff` and not
+  committed.
 - `+test=resets` checks the register port's 15-cycle hold-off after a core
   reset (acknowledged 352 ns after `rst_core_n` rises). The plan does not say
   from which edge the 15 cycles count, so the bench checks only the bound
