@@ -639,9 +639,10 @@ the README, not here.
      - moderate
      - Each leaf takes one new flop at most, the nearest free leaf of the
        flop's own clock (``flow/eco.tcl``, ``flow/eco_hookup.tcl``).
-     - Open. In run 23's ECO the eight flops took eight leaves; its
-       sign-off was stopped before the clock check, so the slew is not yet
-       measured
+     - Open. In runs 23 and 24 the eight flops took eight leaves, yet run
+       24's sign-off finds 189 ps at tt on 5 pins, worst the new flop
+       ``u_gather.s3_map_last``: the leaf nets that gain a sink are routed
+       again and come out longer
    * - E10
      - The ECO sizes and repairs its nets on placement estimates, and its
        own check after routing read the platform's single extraction on one
@@ -666,7 +667,12 @@ the README, not here.
        sizes chosen on placement estimates, a nand2_1 driving 127 fF at
        2.0 ns), so one round runs (``ECO_REPAIR_ROUNDS`` 1), its nets given
        E11's guides too.
-     - Open (trial on run 20's base; run 23's ECO without the round)
+     - Open. Run 24: the round sized 66 drivers and 1 more on setup
+       paths; setup went from -0.896 ns to +0.077, slew pins at ss from
+       347 to 97, loads from 8 to none. Left: 23 nets whose drivers are
+       already the strongest, a hold miss of -0.045 ns at ff on a new
+       flop's scan stitch (the round repairs setup only), and 2 antenna
+       nets of the round's reroute
    * - E11
      - The nets that the ECO routes again come back far longer than in the
        base because their new global guides run around the band, which the
@@ -682,4 +688,4 @@ the README, not here.
        move other nets' wires, finds room there.
      - Run 23's ECO revision: 37 of 479 nets given such guides, routed to
        zero; 347 slew pins at ss and 8 loads at sign-off (571 and 18 in
-       run 20)
+       run 20). Run 24: 9 of the sizing round's 230 nets too

@@ -191,8 +191,8 @@ no sizing round after the route). From ``eco.rpt``::
     new and changed pins, hold at fast: 0.039 ns
 
 The eight new flops took eight different leaves. The first route's
-violations fell 5,973, 1,714, 1,615 ... 65, 51, 51 and reached 0 at the
-tenth iteration.
+violations, iteration by iteration: 5,973, 1,714, 1,615, 297, 65, 51, 51
+and 0 (run 24's, which repeats it).
 
 ``signoff run signoff/rmf_eco.toml`` was stopped by hand after its slack
 and electrical checks, to free the machine for the next ECO run (below),

@@ -268,6 +268,16 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - 0 router violations; DRC clean
      - 68,999 with the taps
      - 543,711 um2 of cells
+   * - 24
+     - run 23's base, commit a85d2eb: the clip guard ECO with one sizing round on the kit's extraction (E10)
+     - ECO sign-off: SIGNOFF FAIL, 26 checks pass; setup +0.077 (-0.896 in run 23), antenna 2 nets, hold -0.045 at ff on one scan stitch, slew 97 pins at ss, clock-pin slew 189 ps on 5 pins
+     - +0.077 (ECO)
+     - 0
+     - -0.045 (ECO)
+     - not run again
+     - 0 router violations; DRC clean (ECO)
+     - 141 cells added, 49 moved
+     - 544,657 um2 of cells (ECO)
 
 Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``03_placed.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
@@ -277,4 +287,4 @@ Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``15_global_route.rst``, ``16_detailed_route.rst``,
 ``16_clip_guard_trial.rst``, ``17_signoff.rst``, ``18_signoff.rst``,
 ``19_signoff.rst``, ``20_signoff.rst``, ``21_signoff.rst`` and
-``23_signoff.rst`` (runs 22 and 23).
+``23_signoff.rst`` (runs 22 and 23) and ``24_eco.rst``.

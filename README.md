@@ -32,7 +32,7 @@ declared.
 | Revision | Status | Source |
 |---|---|---|
 | Base (ID revision 0x01, ships) | SIGNOFF PASS, 30 checks, on run 23's resumed build; not yet from a clean checkout | run 23 |
-| Clip guard ECO (ID revision 0x02) | Not signed off. On run 23's signed-off base the ECO adds 141 cells (goal 150), moves 23, routes to zero and proves the patched database; its sign-off, stopped after the timing checks, misses setup by 0.896 ns on 3 STATUS read endpoints and has 347 slew pins at ss and 8 loads over their limits (run 20: -0.908 ns, 571 pins, 18 loads, clock-pin slew on 9 pins) | runs 23, 20 |
+| Clip guard ECO (ID revision 0x02) | SIGNOFF FAIL in run 24 on run 23's base: 26 checks pass (equiv, rtl, frozen, goals with 141 cells added and 49 moved, routing, DRC, LVS, IR drop, power); setup passes (+0.077 ns); antenna fails on 2 nets; open hold (-0.045 ns at ff on one scan stitch of a new flop), slew (97 pins at ss, 4 at tt) and clock-pin slew (189 ps on 5 pins) | run 24 |
 
 ## Targets and results
 
@@ -159,7 +159,9 @@ a row there, with its figure and cause. In short:
 
 - `make signoff` from a clean checkout, in one go, has not been run since
   run 20; run 23's pass is on a build resumed from run 20's detailed
-  routing. Release 1.0 waits for it and for the ECO revision.
+  routing (the stages before it had unchanged inputs and, in runs 19 and
+  20, repeated exactly, but that is not the clean run). Release 1.0 waits
+  for it and for the ECO revision.
 - The last-fix stage (`flow/route_fix.tcl`, review row R44) took the four
   SRAM read nets from 268 to 347 um of wire to 40 to 70 um by giving them
   straight guides and routing them before the nets on their path, and
@@ -188,22 +190,22 @@ a row there, with its figure and cause. In short:
   integration notes). The trunk from the west pin takes 4.4 ns of it on
   average, and the registers behind clock gates see 0.7 ns more than the
   ungated ones.
-- Clip guard ECO (run 23, on run 23's base): the script adds 141 cells
-  (goal 150), moves 23, routes to zero and proves the patched database
-  against the reference (9,039 pins). A run whose router stops on a pin
-  without access is run again with that cell mirrored (review row E8); on
-  this base no cell needed it. Each clock leaf now takes one new flop at
-  most (E9: eight flops on eight leaves), and nets routed again whose new
-  guides run far around the band get guides over their pins' box (E11: 37
-  of 479 nets). Its sign-off was stopped after the timing checks: setup
-  misses by 0.896 ns on the STATUS read path, whose new gates drive long
-  wires at the sizes chosen on placement estimates (a nand2_1 at 127 fF
-  and 2.0 ns of slew), and 347 pins at ss are over the slew limit and 8
-  over their load (571 and 18 in run 20). Clock-pin slew, DRC and LVS were
-  not checked on it. The ECO now ends with one sizing round on the kit's
-  extraction (`ECO_REPAIR_ROUNDS` 1, review row E10); no run with it has
-  finished. The ECO revision's views are built by `make signoff` and not
-  committed.
+- Clip guard ECO (run 24, on run 23's base): the script adds 141 cells
+  (goal 150), moves 49 (goal 400), routes to zero and proves the patched
+  database against the reference (9,039 pins). A run whose router stops on
+  a pin without access is run again with that cell mirrored (review row
+  E8); on this base no cell needed it. Each clock leaf takes one new flop
+  at most (E9), nets routed again whose new guides run far around the band
+  get guides over their pins' box (E11), and one sizing round on the kit's
+  extraction follows the route (E10): it took setup from -0.896 ns (run
+  23) to +0.077 ns and the slew misses at ss from 347 pins to 97, and
+  cleared the load misses. Sign-off fails antenna on 2 nets that the
+  round's reroute left, and stays open on hold (-0.045 ns at ff, a new
+  flop's scan stitch; the round repairs setup only), on slew (23 nets
+  whose drivers are already the strongest of their kind; the ECO adds no
+  repeaters, since it uses 141 of its 150 cells) and on clock-pin slew
+  (189 ps at tt on 5 pins of leaves that gained a flop). The ECO
+  revision's views are built by `make signoff` and not committed.
 - `+test=resets` checks the register port's 15-cycle hold-off after a core
   reset (acknowledged 352 ns after `rst_core_n` rises). The plan does not say
   from which edge the 15 cycles count, so the bench checks only the bound
