@@ -164,7 +164,7 @@ droute: $(RESULTS)/5_2_route_drt.odb
 
 # Post-route repair of timing, slew and antennas (route_eco.tcl), kept as 5_2_route_rep.odb
 ROUTE_ECO_INPUTS := $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_1_grt.sdc \
-  $(addprefix $(PROJECT_DIR)/flow/,route_eco.tcl route_eco_rcx.tcl size_drivers.tcl route_midpoints.py setup.tcl route_settings.tcl detail_place.tcl \
+  $(addprefix $(PROJECT_DIR)/flow/,route_eco.tcl route_lib.tcl route_eco_rcx.tcl size_drivers.tcl route_midpoints.py setup.tcl route_settings.tcl detail_place.tcl \
   eco_members.tcl fill_prepare.tcl)
 
 $(SUMS)/route_eco.sum: $(RESULTS)/5_2_route_drt.odb FORCE

@@ -43,16 +43,6 @@ proc timing_summary {label} {
   return [expr {$slew + $cap}]
 }
 
-proc count_diodes {} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-      incr count
-    }
-  }
-  return $count
-}
-
 # Detailed routing of the touched nets
 # The router can stop on a pin without an access point (DRT-1231) on a net beside the
 # change. That net's wire is removed too, from the pin named in the log, and the route
@@ -60,139 +50,11 @@ proc count_diodes {} {
 # are routed again, twice at most, as in the ECO (flow/eco.tcl). The route keeps the flow's
 # 30 iterations: ending at the tenth, as the ECO does, left 10 violations on 8 nets in run
 # 21's first round, and each route again costs another 10 to 15 minutes here.
-set drc_path $::env(REPORTS_DIR)/5_route_eco_drc.rpt
-set route_args [list -output_drc $drc_path -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 set log_file $::env(LOG_DIR)/5_2_route_eco.log
-proc route_once {} {
-  upvar #0 route_args route_args log_file log_file block block touched touched
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} {
-      break
-    }
-    if {$attempt == 10} {
-      utl::error FLW 963 "detailed route stopped $attempt times, last on: $message"
-    }
-    flush stdout
-    after 2000
-    set file [open $log_file]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-    close $file
-    set cleared 0
-    foreach {match pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-        dict set touched [[$iterm getNet] getName] [$iterm getNet]
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-        incr cleared
-      }
-    }
-    if {!$cleared} {
-      utl::error FLW 964 "detailed route stopped ($message), and no wire was left to clear"
-    }
-    utl::warn FLW 962 "detailed route stopped ($message): $cleared wires cleared, attempt [expr {$attempt + 1}]"
-  }
-}
-proc route_touched {} {
-  upvar #0 drc_path drc_path block block touched touched
-  for {set again 0} {$again <= 2} {incr again} {
-    file delete $drc_path
-    route_once
-    set text ""
-    if {[file exists $drc_path]} {
-      set file [open $drc_path]
-      set text [read $file]
-      close $file
-    }
-    set nets [dict create]
-    foreach {match sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
-      foreach source $sources {
-        if {[string match net:* $source]} {
-          set net [$block findNet [string range $source 4 end]]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
-          }
-        }
-      }
-    }
-    if {![dict size $nets] || $again == 2} {
-      return
-    }
-    utl::warn FLW 960 "[regexp -all {violation type} $text] routing violations left on\
-      [dict size $nets] signal nets: their wires are removed and routed again"
-    global_route -start_incremental
-    dict for {name net} $nets {
-      dict set touched $name $net
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental -allow_congestion
-  }
-}
-
-# A diode beside each failing gate pin of an antenna report, legalized alone. It starts at
-# the pin itself, since a macro's origin can lie hundreds of microns from its pin.
-set diode_master ""
-foreach lib [[ord::get_db] getLibs] {
-  foreach cell [$lib getMasters] {
-    if {[$cell getName] eq "sky130_fd_sc_hd__diode_2"} {
-      set diode_master $cell
-    }
-  }
-}
-proc diodes_at_pins {report_path name} {
-  upvar #0 block block diode_master diode_master touched touched
-  set failing [dict create]
-  set net_name ""
-  set pin ""
-  set file [open $report_path]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^Net: (\S+)} $line -> net_name]} {
-      set pin ""
-    } elseif {[regexp {^ +Pin: +(\S+)} $line -> pin]} {
-      continue
-    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
-      dict set failing $pin $net_name
-    }
-  }
-  close $file
-  global_route -start_incremental
-  set diodes {}
-  dict for {pin net_name} $failing {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      utl::error FLW 966 "antenna report names pin $pin, which is not in the design"
-    }
-    set net [$iterm getNet]
-    set diode [odb::dbInst_create $block $diode_master "ANTENNA_ROUTED_${name}_[llength $diodes]"]
-    [$diode findITerm DIODE] connect $net
-    set box [$iterm getBBox]
-    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $diode setPlacementStatus PLACED
-    lappend diodes $diode
-    dict set touched [$net getName] $net
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_connect
-  foreach net_name [lsort -unique [dict values $failing]] {
-    set net [$block findNet $net_name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -allow_congestion
-  return [llength $diodes]
-}
+set diode_prefix ANTENNA_ROUTED
+source $::env(PROJECT_DIR)/flow/route_lib.tcl
 
 # Driver sizing on extracted parasitics (size_drivers.tcl)
 source $::env(PROJECT_DIR)/flow/size_drivers.tcl
@@ -321,25 +183,6 @@ proc repair_round {round {mode repair}} {
     route_touched
   }
   note "round $round: [expr {[count_diodes] - $diodes_before}] diodes added"
-}
-
-# Parasitics at each corner with the kit's rules for it, extracted in a session of its own
-# (route_eco_rcx.tcl), since extraction here would reorder the wires that the router must
-# read back
-proc read_corners {stem} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
-  }
-}
-proc extract_corners {stem} {
-  set commands {}
-  foreach corner {slow fast} {
-    lappend commands "ODB=$::env(RESULTS_DIR)/$stem.odb SPEF=$::env(RESULTS_DIR)/${stem}_$corner.spef\
-      RCX_RULES=$::env(RCX_RULES_$corner) openroad -no_init -exit $::env(PROJECT_DIR)/flow/route_eco_rcx.tcl\
-      > $::env(LOG_DIR)/${stem}_rcx_$corner.log 2>&1 & pids=\"\$pids \$!\""
-  }
-  # Both corners at once, each in a session of its own
-  exec sh -c "pids=; [join $commands {; }]; for pid in \$pids; do wait \$pid || exit 1; done"
 }
 
 # First round on the router's database, extracted before this session (Makefile)

@@ -1,6 +1,8 @@
-# Routing steps on a routed database, for the last-fix stage (route_fix.tcl)
+# Routing steps on a routed database, for the routed repair stage (route_eco.tcl) and the
+# last-fix stage (route_fix.tcl)
 # The caller defines 'note' and the globals 'block' and 'touched' (a dict of net name to
-# net, the nets that lost their wires), and sets 'route_args' and 'log_file'.
+# net, the nets that lost their wires), and sets 'route_args' and 'log_file', and may set
+# 'diode_prefix' for the names of the diodes that it adds.
 
 # One detailed route of the nets without wires. The router can stop on a pin without an
 # access point (DRT-1231) on a net beside the change; that net's wire is removed too, from
@@ -114,7 +116,8 @@ proc diodes_at_pins {report_path name} {
       utl::error FLW 975 "antenna report names pin $pin, which is not in the design"
     }
     set net [$iterm getNet]
-    set diode [odb::dbInst_create $block $diode_master "ANTENNA_FIX_${name}_[llength $diodes]"]
+    set prefix [expr {[info exists ::diode_prefix] ? $::diode_prefix : "ANTENNA_FIX"}]
+    set diode [odb::dbInst_create $block $diode_master "${prefix}_${name}_[llength $diodes]"]
     [$diode findITerm DIODE] connect $net
     set box [$iterm getBBox]
     $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

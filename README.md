@@ -169,9 +169,10 @@ a row there, with its figure and cause. In short:
   holds the nets on the read nets' paths out of the first route by taking
   their pins off them for that route; marking them special instead
   stopped the router (DRT-0053). Its routing steps are in
-  `flow/route_lib.tcl`, of which the routed repair stage
-  (`flow/route_eco.tcl`) still keeps its own copy, so that its database
-  from run 22 stayed valid.
+  `flow/route_lib.tcl`, which the routed repair stage (`flow/route_eco.tcl`)
+  now sources too in place of its own copies; run again on run 22's inputs
+  (12 threads, outside make) the changed stage wrote the same report and a
+  byte-identical database.
 - The router aborted (signal 6 in `GuideProcessor::genGuides`) when the
   repair stage's sizing round was run again from the database that the
   stage had saved before it (run 21), on 12 and on 8 threads. The same
