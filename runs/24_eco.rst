@@ -75,6 +75,12 @@ parasitics, corners, grid, placement, constrained, sdc, exceptions, frozen
 routing, power (134.2 mW), mutants, rtl, ir, lvs, drc and goals (141 cells
 added against 150, 49 moved against 400).
 
+Project scripts on the ECO database: the scan shift passes every chain
+(836/838/838/838/838/838/836 and 87 flops, 3,672 cycles at 40 ns), the
+four-state check passes, and the floorplan check fails utilization only
+(48.2% against 46 +- 2%); the ECO site is 40.7% dense, released to the
+clip guard, with no member more than 20 um outside it.
+
 What is left is the ECO's own: hold on its scan stitch, the slew of nets
 whose drivers are already the strongest, the clock leaves that gained a
 flop, and two antenna nets of its last reroute. Each is a row of
