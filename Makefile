@@ -322,7 +322,7 @@ bench-eco: eco-sources
 # the base's final database
 ECO_INPUTS := $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_synth.odb \
   $(addprefix $(PROJECT_DIR)/flow/,eco.tcl eco_cones.tcl eco_hookup.tcl route_settings.tcl detail_place.tcl eco_members.tcl setup.tcl \
-  size_drivers.tcl route_eco_rcx.tcl guides.tcl)
+  size_drivers.tcl route_midpoints.py route_eco_rcx.tcl guides.tcl)
 
 .PHONY: eco
 eco: eco-sources
@@ -342,8 +342,10 @@ ECO_ROUTE_END_ITERATION := 10
 # 14 nets left after each route again. With the rerouted nets' guides kept near their pins
 # (flow/guides.tcl, review row E11) run 23's ECO routed to zero, and its own check on the
 # kit's extraction read -0.896 ns on the STATUS read path, where new gates (a nand2_1 among
-# them) drive 0.11 to 0.16 pF at up to 2 ns of slew; one sizing round runs.
-ECO_REPAIR_ROUNDS := 1
+# them) drive 0.11 to 0.16 pF at up to 2 ns of slew. In a trial on run 23's base with the
+# difference patches, one round left 22 slew pins at ss on 9 nets that its own resizing and
+# reroute had changed, and -0.129 ns on the read path; a second round takes those.
+ECO_REPAIR_ROUNDS := 2
 ECO_FLIP_FILE := $(FLOW_DIR)/objects/sky130hd/rmf/eco/flip.txt
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_INPUTS)

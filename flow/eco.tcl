@@ -169,32 +169,144 @@ note "new registers: [llength $new_registers]"
 
 # Plan of the cones
 # Matches that only simulation found are proved by ABC before any edit, and a refuted
-# one is copied from the reference instead.
-array unset eco_forbidden
-while 1 {
-  array unset eco_plan
-  set eco_candidates {}
-  foreach pair $changed {
-    plan_cone [lindex $pair 1]
-  }
-  foreach inst $new_registers {
-    foreach pin [compared_pins $inst] {
-      plan_cone [pin_net $inst $pin]
+# one is copied from the reference instead. The plan is made once for copies of every
+# changed pin, so that the patches below are weighed against copies with their refuted
+# matches, and again with the patches chosen.
+proc plan_cones {} {
+  global changed new_registers eco_patch eco_plan eco_candidates eco_forbidden
+  while 1 {
+    array unset eco_plan
+    set eco_candidates {}
+    foreach pair $changed {
+      if {![info exists eco_patch([lindex $pair 0])]} {
+        plan_cone [lindex $pair 1]
+      } elseif {[lindex $eco_patch([lindex $pair 0]) 0] ne "difference"
+                && [lindex $eco_patch([lindex $pair 0]) 2] eq "reference"} {
+        plan_cone [lindex $eco_patch([lindex $pair 0]) 3]
+      }
+    }
+    foreach inst $new_registers {
+      foreach pin [compared_pins $inst] {
+        plan_cone [pin_net $inst $pin]
+      }
+    }
+    set outputs {}
+    foreach net_name $eco_candidates {
+      lassign [base_net_of [lindex $eco_plan($net_name) 1]] base_net polarity
+      lappend outputs [list "c[llength $outputs]" $net_name $base_net $polarity]
+    }
+    set refuted [failing_outputs $::env(OBJECTS_DIR)/eco $outputs]
+    note "cone plan: [llength $eco_candidates] matches by simulation, [llength $refuted] refuted"
+    if {![llength $refuted]} {
+      break
+    }
+    foreach name $refuted {
+      set eco_forbidden([lindex $eco_candidates [string range $name 1 end]]) 1
     }
   }
-  set outputs {}
-  foreach net_name $eco_candidates {
-    lassign [base_net_of [lindex $eco_plan($net_name) 1]] base_net polarity
-    lappend outputs [list "c[llength $outputs]" $net_name $base_net $polarity]
+}
+array unset eco_forbidden
+array unset eco_patch
+plan_cones
+
+# Patches of the changed pins
+# A patch is weighed against a copy of the pin's cone without the gates that the new
+# registers' cones copy anyway: the short-range select shares the clip compare with the
+# clip event flop, and a difference patch of its own doubled that compare in a trial on
+# run 23's base (157 cells added).
+array unset eco_paid
+foreach net_name [copies_for_registers] {
+  set eco_paid($net_name) 1
+}
+set patch_candidates {}
+foreach pair $changed {
+  foreach net_name [cone_nets base [lindex $pair 2] 4000] {
+    lappend patch_candidates [list base $net_name]
   }
-  set refuted [failing_outputs $::env(OBJECTS_DIR)/eco $outputs]
-  note "cone plan: [llength $eco_candidates] matches by simulation, [llength $refuted] refuted"
-  if {![llength $refuted]} {
+}
+foreach pair $changed {
+  foreach net_name [cone_nets reference [lindex $pair 1] 4000] {
+    lappend patch_candidates [list reference $net_name]
+  }
+}
+set patch_candidates [lsort -unique $patch_candidates]
+set patch_options [dict create]
+foreach pair $changed {
+  lassign $pair label reference_net base_net
+  dict set patch_options $label [choose_patches $reference_net $base_net $patch_candidates]
+}
+# Each pin takes its cheapest option that ABC proves
+while 1 {
+  set patches {}
+  foreach pair $changed {
+    lassign $pair label reference_net base_net
+    if {[llength [dict get $patch_options $label]]} {
+      lappend patches [list $label $reference_net $base_net {*}[lindex [dict get $patch_options $label] 0]]
+    }
+  }
+  if {![llength $patches]} {
     break
   }
-  foreach name $refuted {
-    set eco_forbidden([lindex $eco_candidates [string range $name 1 end]]) 1
+  set failing [failing_patches $::env(OBJECTS_DIR)/eco $patches]
+  foreach patch $patches {
+    set label [lindex $patch 0]
+    if {$label in $failing} {
+      note "  patch refuted: $label = old [lindex $patch 3] [lindex $patch 4][lindex $patch 6] ([lindex $patch 5])"
+      dict set patch_options $label [lrange [dict get $patch_options $label] 1 end]
+    } else {
+      set eco_patch($label) [lrange $patch 3 end]
+      note "  patch: $label = old [lindex $patch 3] [lindex $patch 4][lindex $patch 6] ([lindex $patch 5])"
+      dict set patch_options $label {}
+    }
   }
+}
+
+# The others get a difference patch where it is smaller than a copy
+set unpatched {}
+foreach pair $changed {
+  if {![info exists eco_patch([lindex $pair 0])]} {
+    lappend unpatched $pair
+  }
+}
+# Gates that serve several pins (the ID word's decode for bits 0 and 1) count once, so a
+# pin is weighed again once another has taken its gates.
+if {[llength $unpatched]} {
+  set differences [difference_patches $::env(OBJECTS_DIR)/eco $unpatched]
+  set counted [dict create]
+  foreach pass {1 2} {
+    foreach pair $unpatched {
+      lassign $pair label reference_net base_net
+      if {[info exists eco_patch($label)]} {
+        continue
+      }
+      if {![dict exists $differences $label]} {
+        if {$pass == 1} {
+          note "  no difference patch: $label"
+        }
+        continue
+      }
+      lassign [dict get $differences $label] output needed op polarity
+      set cost 1
+      foreach item $needed {
+        if {![dict exists $counted [lindex $item 0]]} {
+          incr cost
+        }
+      }
+      set copy_cost [cone_cost $reference_net]
+      if {$cost < $copy_cost} {
+        set eco_patch($label) [list difference $output $needed $op $polarity]
+        foreach item $needed {
+          dict set counted [lindex $item 0] 1
+        }
+        note "  patch: $label = old $op [expr {$polarity eq "~" ? "not " : ""}]difference, [expr {$cost - 1}] new cells of [llength $needed] (a copy: $copy_cost)"
+      } elseif {$pass == 2} {
+        note "  no patch: $label, a difference of $cost cells against a copy of $copy_cost"
+      }
+    }
+  }
+}
+if {[array size eco_patch]} {
+  plan_cones
 }
 
 # Antenna violations of the base, which this ECO leaves to the base's own repair
@@ -248,9 +360,19 @@ foreach pair $changed {
   set pin [lindex [split $label /] end]
   set inst_name [string range $label 0 end-[expr {[string length $pin] + 1}]]
   set iterm [[$block findInst $inst_name] findITerm $pin]
-  lappend old_nets [$iterm getNet]
+  set old_net [$iterm getNet]
+  lappend old_nets $old_net
   $iterm disconnect
-  $iterm connect [copy_cone $reference_net]
+  if {[info exists eco_patch($label)] && [lindex $eco_patch($label) 0] eq "difference"} {
+    lassign $eco_patch($label) kind output needed op polarity
+    $iterm connect [patch_gate $op $polarity $old_net [build_difference $output $needed]]
+  } elseif {[info exists eco_patch($label)]} {
+    lassign $eco_patch($label) op polarity side other
+    set other_net [expr {$side eq "base" ? [$block findNet $other] : [copy_cone $other]}]
+    $iterm connect [patch_gate $op $polarity $old_net $other_net]
+  } else {
+    $iterm connect [copy_cone $reference_net]
+  }
   dict set eco_touched [[$iterm getNet] getName] 1
 }
 foreach net $old_nets {
@@ -325,26 +447,47 @@ note "placement: [llength $eco_added] new cells, $site_cells of them in the ECO 
 nearest_copies $eco_added
 
 # Clock leaves
-# A new flop hangs on the leaf of its own clock, by key, whose nearest register is
-# nearest to it, so a flop on the free clk_core never lands behind a clock gate. Each leaf
-# takes one new flop at most: on run 20's base, four of them on one leaf and two on
-# another raised the clock slew at nine sinks to 179 ps at tt (the limit is 150).
+# A new flop hangs on the nearest leaf of its own clock, by key, so a flop on the free
+# clk_core never lands behind a clock gate, and a leaf takes two new flops at most (on run
+# 20's base, four on one leaf and two on another raised the clock slew at nine sinks to 179
+# ps at tt, the limit being 150). A flop more than 40 um from its leaf's driver and
+# registers then moves beside the nearest of them, since the router routes a leaf that
+# gains a sink again as a whole: in a trial on run 23's base, u_gather.s3_map_last stayed
+# 120 um west of its leaf's registers, that leaf's wire grew from 176 to 838 um and its
+# clock pins reached 208 ps at tt. The flop's data nets are repaired below instead.
 set leaf_sets [dict create]
 set leaves_taken [dict create]
+set relocated {}
 foreach inst $new_registers {
   set flop $eco_flops([$inst getName])
   set clock_key [net_key reference [pin_net $inst CLK]]
   if {![dict exists $leaf_sets $clock_key]} {
     dict set leaf_sets $clock_key [clock_leaves $clock_key]
+    foreach leaf [dict get $leaf_sets $clock_key] {
+      dict set leaves_taken [lindex $leaf 0] 0
+    }
   }
-  set leaf [nearest_leaf [dict get $leaf_sets $clock_key] [inst_centre $flop] $leaves_taken]
-  if {$leaf eq ""} {
+  set leaves [dict get $leaf_sets $clock_key]
+  lassign [leaf_for_flop $leaves [inst_centre $flop] $leaves_taken] index point
+  if {$index < 0} {
     utl::error FLW 1022 "no free leaf of $clock_key for [$flop getName]"
   }
-  dict set leaves_taken $leaf 1
+  lassign [lindex $leaves $index] leaf points
+  set distance_um [format %.1f [expr {[distance $point [inst_centre $flop]] / double($dbu)}]]
+  if {$distance_um > 40} {
+    $flop setLocation {*}$point
+    $flop setPlacementStatus PLACED
+    lappend relocated $flop
+  }
+  lset leaves $index 1 [concat $points [list $point]]
+  dict set leaf_sets $clock_key $leaves
+  dict incr leaves_taken $leaf
   [$flop findITerm CLK] connect $leaf
   dict set eco_touched [$leaf getName] 1
-  note "  [$flop getName]: clock leaf [$leaf getName] ($clock_key)"
+  note "  [$flop getName]: clock leaf [$leaf getName] ($clock_key), $distance_um um away[expr {$distance_um > 40 ? ", moved beside it" : ""}]"
+}
+if {[llength $relocated]} {
+  legalize $relocated
 }
 
 # Scan chains
@@ -703,8 +846,10 @@ route_touched
 
 # Antenna repair of new violations only: a diode beside the first failing pin of each
 # net, legalized alone, and the net routed again. The violations seen were on long met3
-# runs, where one diode serves every gate on the run, so a net gets one diode a round.
-# Two rounds at most, then a last check.
+# runs, where one diode serves every gate on the run, so a net gets one diode in the first
+# round. Later rounds put one beside every failing pin, since in run 24 two nets kept their
+# violations through a second diode at their first pin (one of them on met1 at another
+# gate's pin). Three rounds at most, then a last check.
 set diode_master ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
@@ -714,7 +859,7 @@ foreach inst [$block getInsts] {
 }
 proc antenna_rounds {stage} {
   global base_antennas block diode_master touched
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= 4} {incr round} {
     set path $::env(OBJECTS_DIR)/eco/antennas_${stage}_$round.log
     set new_antennas {}
     foreach name [antenna_nets $path] {
@@ -723,24 +868,29 @@ proc antenna_rounds {stage} {
       }
     }
     note "$stage antenna check $round: [llength $new_antennas] nets with new violations"
-    if {![llength $new_antennas] || $round == 3 || $diode_master eq ""} {
+    if {![llength $new_antennas] || $round == 4 || $diode_master eq ""} {
       break
     }
-    set pins [dict create]
+    set pins {}
     set net_name ""
+    set pin ""
     set file [open $path]
     foreach line [split [read $file] \n] {
       if {[regexp {^Net: (\S+)} $line -> net_name]} {
+        set pin ""
+      } elseif {[regexp {^ +Pin: +(\S+)} $line -> pin]} {
         continue
-      }
-      if {$net_name in $new_antennas && [regexp {^ +Pin: +(\S+)} $line -> pin] && ![dict exists $pins $net_name]} {
-        dict set pins $net_name $pin
+      } elseif {[string match *VIOLATED* $line] && $pin ne "" && $net_name in $new_antennas
+                && [list $net_name $pin] ni $pins
+                && ($round > 1 || [lsearch -index 0 $pins $net_name] < 0)} {
+        lappend pins [list $net_name $pin]
       }
     }
     close $file
     global_route -start_incremental
     set diodes {}
-    dict for {net_name pin} $pins {
+    foreach item $pins {
+      lassign $item net_name pin
       set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
       set net [$block findNet $net_name]
       if {$inst eq "NULL" || $net eq "NULL"} {
@@ -804,8 +954,20 @@ proc limit_misses {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 source $::env(PROJECT_DIR)/flow/size_drivers.tcl
-# Sizing only: the ECO's goal allows 150 added cells, and the edits take about 140
-set ::no_repeaters 1
+# Repeaters only within the ECO's goal of 150 added cells, diodes aside, with two kept
+# back: the first nets of the limit report take them
+proc cells_counted {} {
+  global eco_added
+  return [llength [lsearch -all -not [lmap inst $eco_added {[$inst getMaster] getType}] CORE_ANTENNACELL]]
+}
+rename repeat_wires repeat_all_wires
+proc repeat_wires {nets round} {
+  set budget [expr {max(0, 148 - [cells_counted])}]
+  foreach net [lrange $nets $budget end] {
+    note "round $round: [$net getName] has the strongest driver of its kind, left (the goal's cells are used)"
+  }
+  return [repeat_all_wires [lrange $nets 0 [expr {$budget - 1}]] $round]
+}
 for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   extract_corners 6_eco_routed_$round
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]

@@ -668,6 +668,159 @@ proc copy_cone {net_name} {
   return $net
 }
 
+# One-gate patches
+# Where the new function of a changed pin is its old one with a term more or less (the
+# STATUS and ID read bits, the short-range select), the pin keeps its old net behind one
+# gate (or, and, xor) whose other input is a net of the database or a copied reference net.
+# Copying the reference's whole read multiplexer instead put its new gates midway between
+# register groups a millimetre apart (run 24: 14 nets of 600 to 1,250 um over the slew
+# limit). The candidates are found by simulation, and the proof of the patched database
+# at the end of the ECO covers them.
+proc cone_nets {side net_name limit} {
+  upvar #0 ${side}_driver driver ${side}_inputs inputs
+  set found [dict create]
+  set stack [list $net_name]
+  while {[llength $stack] && [dict size $found] < $limit} {
+    set stack [lassign $stack name]
+    if {[dict exists $found $name]} {
+      continue
+    }
+    dict set found $name 1
+    if {![info exists driver($name)]} {
+      continue
+    }
+    lassign $driver($name) kind inst
+    if {$kind in {buffer inverter gate}} {
+      foreach {pin input} $inputs($inst) {
+        lappend stack $input
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Cells that copying a reference net would add, besides those that the new registers'
+# own cones copy anyway (eco_paid)
+proc cone_cost {net_name} {
+  global reference_driver reference_inputs eco_forbidden eco_paid
+  set seen [dict create]
+  set stack [list $net_name]
+  set cost 0
+  while {[llength $stack]} {
+    set stack [lassign $stack name]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    if {[info exists eco_paid($name)]
+        || (![info exists eco_forbidden($name)] && [matched_key $name] ne "")} {
+      continue
+    }
+    if {![info exists reference_driver($name)]} {
+      continue
+    }
+    lassign $reference_driver($name) kind inst
+    if {$kind in {inverter gate}} {
+      incr cost
+    }
+    if {$kind in {buffer inverter gate}} {
+      foreach {pin input} $reference_inputs($inst) {
+        lappend stack $input
+      }
+    }
+  }
+  return $cost
+}
+
+# Reference nets that the plan copies for the new registers' inputs
+proc copies_for_registers {} {
+  global new_registers eco_plan reference_inputs
+  set found [dict create]
+  set stack {}
+  foreach inst $new_registers {
+    foreach pin [compared_pins $inst] {
+      lappend stack [pin_net $inst $pin]
+    }
+  }
+  while {[llength $stack]} {
+    set stack [lassign $stack name]
+    if {[dict exists $found $name] || ![info exists eco_plan($name)]} {
+      continue
+    }
+    set step $eco_plan($name)
+    switch [lindex $step 0] {
+      through {
+        lappend stack [lindex $step 1]
+      }
+      copy {
+        dict set found $name 1
+        foreach {input input_net} $reference_inputs([lindex $step 1]) {
+          lappend stack $input_net
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Patches {op polarity side net} for a changed pin that simulation allows, cheapest first,
+# five at most; none where a copy of the whole reference cone costs no more, or where
+# simulation cannot tell the old function from the new one. Candidates are {side net}.
+proc choose_patches {reference_net base_net candidates} {
+  global eco_mask reference_support base_support
+  set target [simulate reference $reference_net]
+  set old [simulate base $base_net]
+  if {$target == $old} {
+    return {}
+  }
+  set reads $reference_support($reference_net)
+  set limit [cone_cost $reference_net]
+  set found {}
+  foreach candidate $candidates {
+    lassign $candidate side net_name
+    set value [simulate $side $net_name]
+    if {$reads & ~($base_support($base_net) | [set ::${side}_support($net_name)])} {
+      continue
+    }
+    foreach polarity {"" "~"} {
+      set term [expr {$polarity eq "" ? $value : $value ^ $eco_mask}]
+      foreach op {or and xor} {
+        set result [switch $op {
+          or { expr {$old | $term} }
+          and { expr {$old & $term} }
+          xor { expr {$old ^ $term} }
+        }]
+        if {$result != $target} {
+          continue
+        }
+        set cost [expr {$side eq "base" ? 1 : [cone_cost $net_name] + 1}]
+        if {$cost < $limit} {
+          lappend found [list $cost $op $polarity $side $net_name]
+        }
+      }
+    }
+  }
+  return [lmap item [lrange [lsort -integer -index 0 $found] 0 4] {lrange $item 1 end}]
+}
+
+# The patch gate on the old net and the other input, and its output net
+proc patch_gate {op polarity old other} {
+  switch -- "$op$polarity" {
+    or { lassign {or2_1 A B X} master old_pin other_pin output }
+    or~ { lassign {or2b_1 A B_N X} master old_pin other_pin output }
+    and { lassign {and2_1 A B X} master old_pin other_pin output }
+    and~ { lassign {and2b_1 B A_N X} master old_pin other_pin output }
+    xor { lassign {xor2_1 A B X} master old_pin other_pin output }
+    xor~ { lassign {xnor2_1 A B Y} master old_pin other_pin output }
+  }
+  set inst [new_cell [[ord::get_db] findMaster sky130_fd_sc_hd__$master]]
+  set net [new_net]
+  [$inst findITerm $old_pin] connect $old
+  [$inst findITerm $other_pin] connect $other
+  [$inst findITerm $output] connect $net
+  return $net
+}
+
 # Scan flop for a reference flop: the kit's scan twin of the same drive
 proc scan_master {master} {
   set name [$master getName]
@@ -866,6 +1019,271 @@ proc failing_outputs {folder outputs} {
     lappend failing {*}$names
   }
   utl::error FLW 1008 "ABC still finds failing outputs after 20 rounds"
+}
+
+# Proof of one-gate patches before any edit: the reference pin against the patch gate on
+# the old net and the other net, for patches {label reference_net base_net op polarity side
+# net}. Returns the labels of those that fail.
+proc failing_patches {folder patches} {
+  set covers {
+    or {{1- 1} {-1 1}} or~ {{1- 1} {-0 1}} and {{11 1}} and~ {{10 1}}
+    xor {{10 1} {01 1}} xor~ {{11 1} {00 1}}
+  }
+  set abc [auto_execok yosys-abc]
+  if {$abc eq "" && [info exists ::env(YOSYS_EXE)]} {
+    set abc [auto_execok [file join [file dirname $::env(YOSYS_EXE)] yosys-abc]]
+  }
+  if {$abc eq ""} {
+    utl::error FLW 1009 "yosys-abc not found, so the proof cannot run"
+  }
+  set failing {}
+  for {set round 1} {$round <= 10} {incr round} {
+    set kept {}
+    foreach patch $patches {
+      if {[lindex $patch 0] ni $failing} {
+        lappend kept $patch
+      }
+    }
+    if {![llength $kept]} {
+      return $failing
+    }
+    set names {}
+    set reference_outputs {}
+    set old_outputs {}
+    set other_outputs [dict create base {} reference {}]
+    set gates {}
+    foreach patch $kept {
+      lassign $patch label reference_net base_net op polarity side net_name
+      set name "o[llength $names]"
+      lappend names $name
+      lappend reference_outputs [list $name $reference_net]
+      lappend old_outputs [list x$name $base_net ""]
+      dict lappend other_outputs $side [list y$name $net_name ""]
+      lappend gates ".names x$name y$name $name" {*}[dict get $covers $op$polarity]
+    }
+    lassign [blif_body reference $reference_outputs] reference_sources reference_body
+    lassign [blif_body base [concat $old_outputs [dict get $other_outputs base]]] base_sources base_body
+    set copy_sources {}
+    set copy_body {}
+    if {[llength [dict get $other_outputs reference]]} {
+      lassign [blif_body reference [lmap item [dict get $other_outputs reference] {lrange $item 0 1}]] \
+        copy_sources copy_body
+      set copy_body [lmap line $copy_body {regsub -all {\m(n[0-9]+|zero)\M} $line {c\1}}]
+    }
+    set sources [lsort -unique [concat $reference_sources $base_sources $copy_sources]]
+    foreach {side body} [list reference $reference_body base [concat $base_body $copy_body $gates]] {
+      set file [open $folder/patch_$side.blif w]
+      puts $file ".model $side"
+      foreach line [blif_lines .inputs $sources] {
+        puts $file $line
+      }
+      foreach line [blif_lines .outputs $names] {
+        puts $file $line
+      }
+      puts $file [join $body \n]
+      puts $file ".end"
+      close $file
+    }
+    set log [exec $abc -c "cec -T 1200 -C 100000 $folder/patch_reference.blif $folder/patch_base.blif" 2>@1]
+    if {[regexp {Networks are equivalent} $log]} {
+      return $failing
+    }
+    if {![regexp {Verification failed for at least [0-9]+ outputs: *([^\n]*)} $log -> failed]} {
+      utl::error FLW 1007 "ABC gave no verdict: [string range $log end-400 end]"
+    }
+    foreach name $failed {
+      lappend failing [lindex [lindex $kept [string range $name 1 end]] 0]
+    }
+  }
+  utl::error FLW 1008 "ABC still finds failing patches after 10 rounds"
+}
+
+# Difference patches
+# The reference's read multiplexer takes other register groups together than the
+# database's, so a copy of it puts new gates midway between register groups a millimetre
+# apart (run 24: 14 nets of 600 to 1,250 um over the slew limit), where the new function
+# of each read bit differs from the old one only at the ID and STATUS words. Such a pin
+# gets old XOR g, with g = new XOR old collapsed and mapped by ABC from both netlists, on
+# the database's own register outputs. For pairs {label reference_net base_net}, returns
+# a dict of label to {output gates op polarity}: g's signal, the mapped gates that it
+# needs, as {signal master {pin signal ...} output_pin}, and the gate that joins g to the
+# old net (patch_gate).
+# Signals that name a source are that source's net.
+proc difference_patches {folder pairs} {
+  set names {}
+  set reference_outputs {}
+  set base_outputs {}
+  set gates {}
+  foreach pair $pairs {
+    lassign $pair label reference_net base_net
+    set name "g[llength $names]"
+    lappend names $name
+    lappend reference_outputs [list r$name $reference_net]
+    lappend base_outputs [list b$name $base_net ""]
+    lappend gates ".names r$name b$name $name" "10 1" "01 1"
+    lappend gates ".names r$name b$name u$name" "01 1" ".names r$name b$name w$name" "10 1"
+  }
+  lassign [blif_body reference $reference_outputs] reference_sources reference_body
+  lassign [blif_body base $base_outputs] base_sources base_body
+  set base_body [lmap line $base_body {regsub -all {\m(n[0-9]+|zero)\M} $line {b\1}}]
+  set sources [lsort -unique [concat $reference_sources $base_sources]]
+  set file [open $folder/difference.blif w]
+  puts $file ".model difference"
+  puts $file [join [blif_lines .inputs $sources] \n]
+  puts $file [join [blif_lines .outputs [concat $names [lmap name $names {string cat u $name}] [lmap name $names {string cat w $name}]]] \n]
+  puts $file [join [concat $reference_body $base_body $gates] \n]
+  puts $file ".end"
+  close $file
+
+  # Plain logic cells only
+  set liberty [lindex [lsearch -all -inline $::env(LIB_FILES) *sky130_fd_sc_hd__*] 0]
+  set excluded {}
+  foreach cell [get_lib_cells */*] {
+    set cell_name [$cell name]
+    if {[lsearch -exact $::env(DONT_USE_CELLS) $cell_name] >= 0
+        || [regexp {lpflow|probe|clk|dly|buf|diode|conb|tap|fill|decap|__fa|__ha|maj3|mux2i} $cell_name]} {
+      lappend excluded $cell_name
+    }
+  }
+  set excluded [concat {*}[lmap cell_name [lsort -unique $excluded] {list -X $cell_name}]]
+  set abc [auto_execok yosys-abc]
+  if {$abc eq "" && [info exists ::env(YOSYS_EXE)]} {
+    set abc [auto_execok [file join [file dirname $::env(YOSYS_EXE)] yosys-abc]]
+  }
+  if {$abc eq ""} {
+    utl::error FLW 1009 "yosys-abc not found, so the patches cannot be made"
+  }
+  file delete $folder/difference_mapped.blif
+  set script "read_lib -s $excluded $liberty; read_blif $folder/difference.blif;\
+    strash; collapse; strash; dc2; map -a; write_blif $folder/difference_mapped.blif"
+  if {[catch {exec timeout 600 {*}$abc -c $script > $folder/difference.log 2>@1} message]
+      || ![file exists $folder/difference_mapped.blif]} {
+    note "difference patches: ABC stopped ($message), none made"
+    return [dict create]
+  }
+
+  # Mapped gates by output signal, aliases and constants
+  set driver_of [dict create]
+  set alias [dict create]
+  set constant [dict create]
+  set file [open $folder/difference_mapped.blif]
+  set lines [split [string map {"\\\n" ""} [read $file]] \n]
+  close $file
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    set line [string trim [lindex $lines $i]]
+    if {[regexp {^\.gate _const([01])_ +z=(\S+)$} $line -> value signal]} {
+      dict set constant $signal $value
+    } elseif {[string match ".gate *" $line]} {
+      set master [lindex $line 1]
+      set connections {}
+      foreach connection [lrange $line 2 end] {
+        lassign [split $connection =] pin signal
+        lappend connections $pin $signal
+      }
+      set output [lindex $connections end]
+      dict set driver_of $output [list $master [lrange $connections 0 end-2] [lindex $connections end-1]]
+    } elseif {[string match ".barbuf *" $line]} {
+      dict set alias [lindex $line 2] [lindex $line 1]
+    } elseif {[string match ".names *" $line]} {
+      set signals [lrange $line 1 end]
+      set row [string trim [lindex $lines [expr {$i + 1}]]]
+      if {[llength $signals] == 2 && $row eq "1 1"} {
+        dict set alias [lindex $signals 1] [lindex $signals 0]
+      } else {
+        dict set alias [lindex $signals end] "?"
+      }
+    }
+  }
+  set patches [dict create]
+  foreach pair $pairs name $names {
+    set output $name
+    while {[dict exists $alias $output]} {
+      set output [dict get $alias $output]
+    }
+    if {$output eq "?" || [dict exists $constant $output]} {
+      continue
+    }
+    # A gate on the old net that ABC proves enough: OR where the old function implies the
+    # new one (u, old and not new, is constant 0), AND with the complement where the new one
+    # implies the old, else XOR. OR and AND are faster than XOR on the read path.
+    set join {xor ""}
+    if {[dict exists $constant u$name] && [dict get $constant u$name] == 0} {
+      set join {or ""}
+    } elseif {[dict exists $constant w$name] && [dict get $constant w$name] == 0} {
+      set join {and ~}
+    }
+    set needed {}
+    set stack [list $output]
+    while {[llength $stack]} {
+      set stack [lassign $stack signal]
+      if {![dict exists $driver_of $signal] || [lsearch -exact -index 0 $needed $signal] >= 0} {
+        continue
+      }
+      lassign [dict get $driver_of $signal] master inputs output_pin
+      set resolved {}
+      foreach {pin input} $inputs {
+        while {[dict exists $alias $input] && [dict get $alias $input] ne "?"} {
+          set input [dict get $alias $input]
+        }
+        lappend resolved $pin $input
+        lappend stack $input
+      }
+      lappend needed [list $signal $master $resolved $output_pin]
+    }
+    dict set patches [lindex $pair 0] [list $output $needed {*}$join]
+  }
+  return $patches
+}
+
+# Database net of a signal of the mapped difference: a source's own net, else a new net
+proc difference_net {signal} {
+  global blif_sources eco_difference_nets eco_flops
+  if {[info exists eco_difference_nets($signal)]} {
+    return $eco_difference_nets($signal)
+  }
+  set block [ord::get_db_block]
+  set source ""
+  foreach name [array names blif_sources] {
+    if {$blif_sources($name) eq $signal} {
+      set source $name
+    }
+  }
+  if {$source eq ""} {
+    set net [new_net]
+  } elseif {[regexp {^R:new:(.*)$} $source -> name]} {
+    set net [[$eco_flops($name) findITerm Q] getNet]
+  } elseif {[regexp {^R:(.*)$} $source -> name]} {
+    set net [[[$block findInst $name] findITerm Q] getNet]
+  } elseif {[regexp {^P:(.*)$} $source -> name]} {
+    set net [[$block findBTerm $name] getNet]
+  } elseif {[regexp {^M:(.*):([^:]+)$} $source -> name pin]} {
+    set net [[[$block findInst $name] findITerm $pin] getNet]
+  } else {
+    utl::error FLW 1029 "difference patch reads $source, which has no database net"
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 1029 "difference patch reads $source, whose pin has no net"
+  }
+  set eco_difference_nets($signal) $net
+  return $net
+}
+
+# Cells of one difference patch, each made once, and the net of its output
+proc build_difference {output needed} {
+  global eco_difference_built
+  foreach item $needed {
+    lassign $item signal master inputs output_pin
+    if {[info exists eco_difference_built($signal)]} {
+      continue
+    }
+    set eco_difference_built($signal) 1
+    set inst [new_cell [[ord::get_db] findMaster $master]]
+    foreach {pin input} $inputs {
+      [$inst findITerm $pin] connect [difference_net $input]
+    }
+    [$inst findITerm $output_pin] connect [difference_net $signal]
+  }
+  return [difference_net $output]
 }
 
 proc blif_lines {keyword names} {

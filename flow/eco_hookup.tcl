@@ -61,21 +61,25 @@ proc place_targets {cells {fixed {}}} {
 }
 
 # Leaf nets of one clock: nets that reach register clock pins and whose key names the
-# clock's port or gate, so that a leaf behind a clock gate never serves a free clock
+# clock's port or gate, so that a leaf behind a clock gate never serves a free clock.
+# Each leaf is {net points}, its driver's place first and then its registers'.
 proc clock_leaves {key} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [net_key base [$net getName]] ne $key} {
       continue
     }
+    set driver {}
     set sinks {}
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "CLK" && [cell_kind [$iterm getInst]] eq "register"} {
+      if {[$iterm isOutputSignal]} {
+        set driver [list [inst_centre [$iterm getInst]]]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [cell_kind [$iterm getInst]] eq "register"} {
         lappend sinks [inst_centre [$iterm getInst]]
       }
     }
     if {[llength $sinks]} {
-      lappend leaves [list $net $sinks]
+      lappend leaves [list $net [concat $driver $sinks]]
     }
   }
   return $leaves
@@ -85,22 +89,28 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# The leaf whose nearest register is nearest to the flop
-proc nearest_leaf {leaves point {taken {}}} {
-  set best ""
+# The leaf nearest to the flop, by its driver or nearest register, of those that have
+# taken fewer than two new flops. Returns {index point}: the leaf's place in the list and
+# its point nearest to the flop, or {-1 {}}.
+proc leaf_for_flop {leaves point taken} {
+  set best -1
+  set best_point {}
   set best_distance 1e18
+  set index 0
   foreach leaf $leaves {
-    if {[dict exists $taken [lindex $leaf 0]]} {
-      continue
-    }
-    foreach sink [lindex $leaf 1] {
-      if {[distance $sink $point] < $best_distance} {
-        set best_distance [distance $sink $point]
-        set best [lindex $leaf 0]
+    lassign $leaf net points
+    if {[dict get $taken $net] < 2} {
+      foreach other $points {
+        if {[distance $other $point] < $best_distance} {
+          set best_distance [distance $other $point]
+          set best $index
+          set best_point $other
+        }
       }
     }
+    incr index
   }
-  return $best
+  return [list $best $best_point]
 }
 
 # Scan chain report: {index domain scan_in scan_out members} for each chain
@@ -140,8 +150,11 @@ proc write_chains {path chains} {
 # A new flop goes in ahead of a flop of a chain of its domain, at least eight places from
 # either end and never behind a synchroniser's first stage. Of the chains that keep the
 # domain's lengths within two flops of each other, it takes the place with the shortest scan
-# wire from the driver of that flop's scan input through the new flop to that flop. It takes
-# over that flop's scan input, and the flop reads the new one's output.
+# wire from the driver of that flop's scan input through the new flop to that flop, ahead of
+# a flop on its own clock leaf where there is one. It takes over that flop's scan input, and
+# the flop reads the new one's output. On a shared leaf both scan hops see the clock skew
+# that the old hop saw: in run 24, u_regs.clip_open went ahead of a flop on another leaf and
+# missed hold by 45 ps at ff.
 proc scan_driver_point {member} {
   set net [[$member findITerm SCD] getNet]
   foreach iterm [$net getITerms] {
@@ -161,33 +174,42 @@ proc stitch {chains flop domain} {
       lappend lengths [llength [lindex $chain 4]]
     }
   }
+  set leaf [[$flop findITerm CLK] getNet]
   set best ""
   set best_cost 1e18
-  foreach chain $chains {
-    lassign $chain index chain_domain input output members
-    if {$chain_domain ne $domain} {
-      continue
-    }
-    set grown [llength $members]
-    set others [lreplace $lengths [lsearch $lengths $grown] [lsearch $lengths $grown] [expr {$grown + 1}]]
-    if {[tcl::mathfunc::max {*}$others] - [tcl::mathfunc::min {*}$others] > 2} {
-      continue
-    }
-    for {set position 8} {$position < [llength $members] - 8} {incr position} {
-      if {[string match *.first_stage* [lindex $members [expr {$position - 1}]]]} {
+  foreach pass {leaf any} {
+    foreach chain $chains {
+      lassign $chain index chain_domain input output members
+      if {$chain_domain ne $domain} {
         continue
       }
-      set member [$block findInst [lindex $members $position]]
-      set member_point [inst_centre $member]
-      if {[distance $member_point $point] > $best_cost} {
+      set grown [llength $members]
+      set others [lreplace $lengths [lsearch $lengths $grown] [lsearch $lengths $grown] [expr {$grown + 1}]]
+      if {[tcl::mathfunc::max {*}$others] - [tcl::mathfunc::min {*}$others] > 2} {
         continue
       }
-      set driver_point [scan_driver_point $member]
-      set cost [expr {[distance $driver_point $point] + [distance $point $member_point]}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best [list $index $position $member]
+      for {set position 8} {$position < [llength $members] - 8} {incr position} {
+        if {[string match *.first_stage* [lindex $members [expr {$position - 1}]]]} {
+          continue
+        }
+        set member [$block findInst [lindex $members $position]]
+        if {$pass eq "leaf" && [[$member findITerm CLK] getNet] ne $leaf} {
+          continue
+        }
+        set member_point [inst_centre $member]
+        if {[distance $member_point $point] > $best_cost} {
+          continue
+        }
+        set driver_point [scan_driver_point $member]
+        set cost [expr {[distance $driver_point $point] + [distance $point $member_point]}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best [list $index $position $member]
+        }
       }
+    }
+    if {$best ne ""} {
+      break
     }
   }
   if {$best eq ""} {
