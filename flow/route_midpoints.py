@@ -118,6 +118,31 @@ def nearest_node(edges, iterm):
     return min(edges, key=lambda p: abs(p[0] - cx) + abs(p[1] - cy))
 
 
+def shortest_paths(edges, start):
+    distance = {start: 0}
+    before = {}
+    queue = [(0, start)]
+    while queue:
+        d, node = heapq.heappop(queue)
+        if d > distance[node]:
+            continue
+        for other, length in edges[node].items():
+            if d + length < distance.get(other, 1 << 62):
+                distance[other] = d + length
+                before[other] = node
+                heapq.heappush(queue, (d + length, other))
+    return distance, before
+
+
+def join_pin_shapes(edges, net):
+    for iterm in net.getITerms():
+        box = iterm.getBBox()
+        inside = sorted(p for p in edges if box.xMin() <= p[0] <= box.xMax() and box.yMin() <= p[1] <= box.yMax())
+        for p, q in zip(inside, inside[1:]):
+            edges[p][q] = 0
+            edges[q][p] = 0
+
+
 def pin_name(iterm):
     return iterm.getInst().getName() + "/" + iterm.getMTerm().getName()
 
@@ -139,29 +164,31 @@ def split(net):
     if driver is None or not loads:
         return "none no driver or loads"
     start = pins[driver.getId()][0] if driver.getId() in pins else nearest_node(edges, driver)
-    distance = {start: 0}
-    before = {}
-    queue = [(0, start)]
-    while queue:
-        d, node = heapq.heappop(queue)
-        if d > distance[node]:
-            continue
-        for other, length in edges[node].items():
-            if d + length < distance.get(other, 1 << 62):
-                distance[other] = d + length
-                before[other] = node
-                heapq.heappush(queue, (d + length, other))
+    distance, before = shortest_paths(edges, start)
     # A diode's place on the wire does not matter, and one that the wire reaches only
     # through another cell's pin is left with the driver
-    load_nodes = {}
-    for iterm in loads:
-        nodes = pins.get(iterm.getId()) or [nearest_node(edges, iterm)]
-        reached = [node for node in nodes if node in distance]
-        if not reached:
-            if iterm.getInst().getMaster().getType() == "CORE_ANTENNACELL":
-                continue
+    load_nodes = None
+    for attempt in (1, 2):
+        load_nodes = {}
+        for iterm in loads:
+            nodes = pins.get(iterm.getId()) or [nearest_node(edges, iterm)]
+            reached = [node for node in nodes if node in distance]
+            if not reached:
+                if iterm.getInst().getMaster().getType() == "CORE_ANTENNACELL":
+                    continue
+                load_nodes = None
+                break
+            load_nodes[pin_name(iterm)] = min(reached, key=lambda n: distance[n])
+        if load_nodes is not None:
+            break
+        if attempt == 2:
             return "none load off the wire"
-        load_nodes[pin_name(iterm)] = min(reached, key=lambda n: distance[n])
+        # The detailed router can end a wire on a pin's shape without naming the pin in the
+        # wire (a trial ECO on run 23's base: host_req, a scan enable net and a sample
+        # register's net came in pieces joined only through pins). Such a net's points
+        # inside one pin's shape are joined, and the search runs again.
+        join_pin_shapes(edges, net)
+        distance, before = shortest_paths(edges, start)
     far = max(load_nodes.values(), key=lambda n: distance[n])
     total = distance[far]
     if total <= 0:
