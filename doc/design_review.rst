@@ -18,7 +18,9 @@ sign-off, R41 from run 19's, R42 and R43 from run 20's, R44 from runs 21
 and 22, E1 to E5 from a reading of the
 clip guard ECO plan against the requirements and the RTL where it attaches, E6
 and E7 from run 17's ECO revision, E8 from the ECO trials on runs 18 and 19,
-E9 and E10 from run 20's ECO revision, and E11 from reading its guides.
+E9 and E10 from run 20's ECO revision, E11 from reading its guides, and E12
+to E15 from run 24's ECO revision and the ECO trials on run 23's base (runs
+26 to 28).
 
 The last column names the run that covers each row. Directed bench runs are
 named by their ``+test`` argument, and replays of the reference model's cases
@@ -639,10 +641,10 @@ the README, not here.
      - moderate
      - Each leaf takes one new flop at most, the nearest free leaf of the
        flop's own clock (``flow/eco.tcl``, ``flow/eco_hookup.tcl``).
-     - Open. In runs 23 and 24 the eight flops took eight leaves, yet run
-       24's sign-off finds 189 ps at tt on 5 pins, worst the new flop
-       ``u_gather.s3_map_last``: the leaf nets that gain a sink are routed
-       again and come out longer
+     - Run 24: the eight flops took eight leaves, yet sign-off found 189 ps
+       at tt on 5 pins, worst the new flop ``u_gather.s3_map_last``, whose
+       leaf's registers lay 300 um away (E13). Closed by E13 in run 27
+       (127 ps at worst, no pin over).
    * - E10
      - The ECO sizes and repairs its nets on placement estimates, and its
        own check after routing read the platform's single extraction on one
@@ -666,13 +668,15 @@ the README, not here.
        extraction read -0.896 ns on the STATUS read path (new gates at the
        sizes chosen on placement estimates, a nand2_1 driving 127 fF at
        2.0 ns), so one round runs (``ECO_REPAIR_ROUNDS`` 1), its nets given
-       E11's guides too.
-     - Open. Run 24: the round sized 66 drivers and 1 more on setup
-       paths; setup went from -0.896 ns to +0.077, slew pins at ss from
-       347 to 97, loads from 8 to none. Left: 23 nets whose drivers are
-       already the strongest, a hold miss of -0.045 ns at ff on a new
-       flop's scan stitch (the round repairs setup only), and 2 antenna
-       nets of the round's reroute
+       E11's guides too; two rounds from run 27 on (E15).
+     - Run 24: the round sized 66 drivers and 1 more on setup paths;
+       setup went from -0.896 ns to +0.077, slew pins at ss from 347 to
+       97, loads from 8 to none, with 23 nets left whose drivers were
+       already the strongest. With E12 to E15 (run 27: two rounds,
+       repeaters within the goal) setup is +0.124 ns and hold +0.027 ns,
+       and 54 slew pins at ss remain on three nets whose routed wires the
+       repeater search could not follow (E15). Open: run 28 leaves 30 pins
+       at ss on one repeater's loads (E15).
    * - E11
      - The nets that the ECO routes again come back far longer than in the
        base because their new global guides run around the band, which the
@@ -689,3 +693,77 @@ the README, not here.
      - Run 23's ECO revision: 37 of 479 nets given such guides, routed to
        zero; 347 slew pins at ss and 8 loads at sign-off (571 and 18 in
        run 20). Run 24: 9 of the sizing round's 230 nets too
+   * - E12
+     - Run 24's ECO copies the reference's whole cone for each changed pin.
+       The reference's register read multiplexer takes other register
+       groups together than the base's, so the copies of read bits 0, 1
+       and 4 put new gates midway between register groups a millimetre
+       apart: 14 of run 24's 23 slew nets left at their strongest driver
+       are such nets (``range_step[4]``, ``cfar_scale[4]``,
+       ``host_rdata[0]``, 600 to 1,250 um), and the copies take 131 of the
+       150 cells.
+     - serious
+     - A changed pin keeps its old net and gets one gate more. Where the
+       new function is the old one with one term more or less and a net of
+       either netlist carries that term, the gate takes that net (proved by
+       ABC before any edit). Otherwise ABC collapses and maps g = new XOR
+       old from both netlists onto the base's own register outputs, and the
+       pin gets old OR g, old AND NOT g or old XOR g, as ABC proves old to
+       imply new, new to imply old, or neither. A patch is used only where
+       it adds fewer cells than a copy, the new registers' own cones not
+       counted (``flow/eco.tcl``, ``flow/eco_cones.tcl``).
+     - Run 27: read bits 4 and 1 take old OR g and bit 0 old AND NOT g,
+       on 11 mapped gates that the three share; the short-range select
+       keeps its copy (1 gate against a difference of 57). The edits add
+       100 cells (131 in run 24), 117 with repair; the proof of the
+       patched database passes on 9,039 pins, and setup is +0.124 ns at ss
+       on ``core_addr[10]`` to ``core_rdata[4]`` (-0.129 ns with XOR gates
+       and one round, run 26). Fed "old OR old" for each changed pin, the
+       patch proof refuted all four.
+   * - E13
+     - The new flops take a leaf by the nearest register, one flop a leaf,
+       and stay where placement put them; in run 24 ``u_gather.s3_map_last``
+       took a leaf whose registers lay 300 um east of it, the router routed
+       the leaf again as a whole (112 um of wire before, 744 after), and
+       its clock pins reached 189 ps at tt. Two flops a leaf with the
+       leaf's box held to 320 um, in a trial, still gave 838 um and 208 ps.
+     - serious
+     - Each new flop takes the nearest leaf of its clock, by driver or
+       register, two flops a leaf at most, and a flop more than 40 um from
+       it moves beside its nearest register and is legalized alone; its
+       data nets are repaired instead (``flow/eco.tcl``,
+       ``flow/eco_hookup.tcl``).
+     - Run 27: 6 of the 8 flops moved, 42 to 250 um; clock-pin slew 127
+       ps at worst at tt, no pin over.
+   * - E14
+     - In run 24 the scan stitch put ``u_regs.clip_open`` ahead of
+       ``u_resampler.sample[4][0]`` on another leaf, and the stitch missed
+       hold by 45 ps at ff; the sizing round repairs setup only.
+     - moderate
+     - A new flop goes ahead of a flop on its own leaf where a chain allows
+       it, so both of its scan hops see the skew that the old hop saw
+       (``flow/eco_hookup.tcl``).
+     - Run 27: 7 of the 8 flops went ahead of a flop on their own leaf
+       (``u_regs.clip``'s leaf has no chain place); hold +0.027 ns at ff
+       (an old path), +0.233 ns on the ECO's own pins.
+   * - E15
+     - Two nets of run 24's sizing round kept their antenna violations
+       through a second diode at their first listed pin (one on met1 at
+       another gate's scan input), and the ECO's third check was its last.
+     - moderate
+     - The first round puts one diode at the first failing pin of each
+       net, later rounds one at every failing pin, three rounds and a last
+       check (``flow/eco.tcl``). Within the goal's 150 cells (diodes
+       aside, two kept back), the sizing rounds now add repeaters on nets
+       whose drivers are already the strongest (``flow/size_drivers.tcl``,
+       capped in ``flow/eco.tcl``), and two rounds run.
+     - Run 27: 19 and 2 diodes after the first route, 3 and 1 after the
+       sizing rounds' routes, none left; the rounds added 5 repeaters, and three nets kept 54 slew pins
+       at ss (worst 0.855 ns) because their routed wires reach some loads
+       only through pin shapes, which the repeater search did not follow
+       (``flow/route_midpoints.py``, which now joins the points inside a
+       pin's shape when a load is not reached). Open. Run 28, with that
+       fix: the rounds repeated 8 nets and left none over a limit on
+       their own extraction, but sign-off finds 30 pins at ss (0.918 ns)
+       on the loads of the second round's repeater on a scan enable net,
+       which no later round judged.

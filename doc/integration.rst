@@ -198,9 +198,9 @@ treat the two clocks as asynchronous too.
 
 The ``clk_core`` tree is built inside the block and starts at a clock buffer
 beside the clock port. Its mean insertion delay over the registers, which
-every port budget counts from, on the routed layout of run 23 (run 20's
-clean checkout of commit 5be4b81 resumed from detailed routing through the
-routed repair and last-fix stages; sign-off parasitics), was:
+every port budget counts from, on the routed layout of run 25 (a clean
+checkout of commit 590632e, the same database as run 23's; sign-off
+parasitics), was:
 
 ==============  ============  ============
 Corner          ``clk_core``  ``clk_reg``
@@ -226,10 +226,10 @@ If they see it later, the difference comes off the 5.0 ns, and if they see
 it earlier, it comes off the hold margin, since the minimum input delay is 0.
 Sign-off holds the block's port registers, the scan chain ends among
 them, within 0.5 ns of the mean arrival over all the clock's registers
-(0.449 ns at ss in run 23).
+(0.449 ns at ss in run 25).
 
 ``make clock-latency`` also splits the latency of every ``clk_core`` register
-by segment. On run 23's final database at ss, in ns:
+by segment. On run 25's final database at ss, in ns:
 
 =============================  =======  =======  =======
 Segment                        Minimum  Mean     Maximum
@@ -245,7 +245,7 @@ Of the 5,854 ``clk_core`` registers, 5,034 sit behind a clock gate (mean
 5.98 ns) and 820 are ungated (mean 5.26 ns). The 18 SRAM clock pins see
 5.19 to 6.73 ns. At tt the register clock pins see 2.64 to 3.95 ns (mean
 3.28 ns), and at ff 1.76 to 2.59 ns (mean 2.17 ns). No register clock pin
-sees more than 127 ps of slew at tt (run 23).
+sees more than 127 ps of slew at tt (run 25).
 
 In run 11 the port drove about 1.3 mm of wire to the tree's root near the
 centre of the block, which took about 1.0 ns with the buf_4 driving cell of
@@ -309,11 +309,11 @@ shift    1            1              both at 25 MHz
 
 Every register is a scan flop. Chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``, and no chain crosses a clock domain. The lengths below are
-those of run 23's final database (the same since run 13). The clip guard
-ECO adds each of its 8 new flops to the nearest ``clk_core`` chain, away
-from a chain's end: chains 1 to 5 each gain one or two (836/838/838/838/
-838/838/836 and 87 in runs 20 and 23), so those chains are longer in that
-revision. ``rmf_scan_chains.csv``
+those of run 25's final database (the same since run 13). The clip guard
+ECO adds each of its 8 new flops to a ``clk_core`` chain, away from a
+chain's end and next to a flop on its own clock leaf where it can: chains
+0 to 4 each gain one or two (837/838/838/838/838/837/836 and 87 in run
+27), so those chains are longer in that revision. ``rmf_scan_chains.csv``
 and ``rmf_scan_order.csv`` give each revision's own chains.
 
 =======  ==========  =====
@@ -334,7 +334,7 @@ takes its reset straight from the port and shifting through the synchronizer
 flops never resets it. The tester must therefore hold ``rst_core_n`` and
 ``rst_reg_n`` high while it shifts. While ``scan_en`` is high the clock gates
 are forced on through their test enable, and the chip selects of all nine
-SRAMs are held inactive, so a shift never reads or writes a macro. In run 23
+SRAMs are held inactive, so a shift never reads or writes a macro. In run 25
 ``make scan-shift`` shifted through all eight chains on the final database
 (3,668 cycles at 40 ns).
 
@@ -377,9 +377,8 @@ macro has not been measured against that assumption. Run 23's power check put
 Open items
 ----------
 
-The base reached SIGNOFF PASS in run 23, on a build resumed from run 20's
-detailed routing; a ``make signoff`` from a clean checkout has not yet
-confirmed it. The clip guard revision is not signed off. ``signoff/pending`` lists every check that is not met, with its
+The base reached SIGNOFF PASS in run 25, a ``make signoff`` from a clean
+checkout in one go. The clip guard revision is not signed off. ``signoff/pending`` lists every check that is not met, with its
 figure and cause, and the README gives the latest results and open items.
 Every figure that crosses an SRAM pin rests on the typical-only SRAM model
 and is an estimate.

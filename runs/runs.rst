@@ -278,6 +278,46 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - 0 router violations; DRC clean (ECO)
      - 141 cells added, 49 moved
      - 544,657 um2 of cells (ECO)
+   * - 25
+     - clean checkout of commit 590632e, ``make signoff`` in one go (base)
+     - base sign-off: SIGNOFF PASS, 30 checks; final database byte-identical to run 23's; ECO revision stopped at its synthesis
+     - +0.289
+     - 0
+     - +0.030
+     - see run 20 (not logged)
+     - 0 router violations; DRC clean
+     - 68,999 with the taps
+     - 543,711 um2 of cells
+   * - 26
+     - run 23's base, draft of commit 928af0e: ECO read bits patched with XOR gates, one sizing round
+     - ECO sign-off (not recorded): setup -0.129 at ss on the read path, 22 slew pins at ss, clock-pin slew 208 ps on 6 pins; hold and antenna pass
+     - -0.129 (ECO)
+     - -0.129
+     - +0.028 (ECO)
+     - not run again
+     - 0 router violations; DRC clean (ECO)
+     - 118 cells added, 29 moved
+     - 545,044 um2 of cells (ECO)
+   * - 27
+     - run 23's base, commit 928af0e: patched pins (E12), flops beside their leaf (E13), scan stitch on the leaf (E14), antenna and repeaters (E15), two sizing rounds
+     - ECO sign-off (not recorded): SIGNOFF FAIL on three stale pending rows; slack, clocks, antenna pass; 54 slew pins at ss on 3 nets
+     - +0.124 (ECO)
+     - 0
+     - +0.027 (ECO)
+     - not run again
+     - 0 router violations; DRC clean (ECO)
+     - 117 cells added, 29 moved
+     - 545,067 um2 of cells (ECO)
+   * - 28
+     - run 23's base, commit 5074d79: run 27 with the repeater search's fix
+     - ECO sign-off (not recorded): slack, clocks, antenna pass; 30 slew pins at ss on the loads of one repeater on a scan enable net
+     - +0.132 (ECO)
+     - 0
+     - +0.026 (ECO)
+     - not run again
+     - 0 router violations; DRC clean (ECO)
+     - 120 cells added, 29 moved
+     - 545,109 um2 of cells (ECO)
 
 Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``03_placed.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
@@ -287,4 +327,5 @@ Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``15_global_route.rst``, ``16_detailed_route.rst``,
 ``16_clip_guard_trial.rst``, ``17_signoff.rst``, ``18_signoff.rst``,
 ``19_signoff.rst``, ``20_signoff.rst``, ``21_signoff.rst`` and
-``23_signoff.rst`` (runs 22 and 23) and ``24_eco.rst``.
+``23_signoff.rst`` (runs 22 and 23), ``24_eco.rst``,
+``25_signoff.rst`` and ``27_eco.rst`` (runs 26 to 28).

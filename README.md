@@ -10,66 +10,70 @@ per `clk_core` cycle (80 MHz), 1,046 cycles after its long-range cell arrived.
 The block is flat in sky130hd, with nine SRAM macros: four tile banks, four
 line-delay memories and the gain table.
 
-![Routed layout, run 23](runs/23_routed.png)
+![Routed layout, runs 23 and 25 (the same database)](runs/23_routed.png)
 
 RTL freeze is declared at commit 83f6c19, the last change to `rtl/`, and the
 outline is frozen at 2,632.96 x 1,316.48 um (the plan's Outline section).
 
-The base revision reached SIGNOFF PASS in run 23: `signoff run
-signoff/rmf.toml --record` on run 23's build under commit 2a1969e, 30
-checks passing (slack, clocks, electrical, antenna, routing, DRC, LVS, grid,
-IR drop, equivalence, the rtl check and the benches among them), with
-`signoff/pending` holding no row of the base. Run 23 is not a
-clean-checkout run: its build went on from run 20's detailed routing (a
-clean checkout of commit 5be4b81) through run 22's routed repair stage and
-run 23's new last-fix stage (`flow/route_fix.tcl`, review row R44), and the
-first sign-off of run 23 failed only on the checkout's old views and two
-stale pending rows, which were then brought up to date (see
-[runs/23_signoff.rst](runs/23_signoff.rst)). `make signoff` from a clean
-checkout has not yet been run on the current commit, so release 1.0 is not
-declared.
+The base revision is signed off: `make signoff` from a clean checkout of
+commit 590632e, with an empty build folder and in one go (run 25), ended
+`signoff run signoff/rmf.toml --record` with SIGNOFF PASS, 30 checks passing
+(slack, clocks, electrical, antenna, routing, DRC, LVS, grid, IR drop,
+equivalence, the rtl check, the benches and the committed views among them),
+and `signoff/pending` holds no row of the base's sign-off. Its final
+database is byte-identical to run 23's, whose sign-off passed on a resumed
+build. Of the project's own scripts on it, the scan shift, the four-state
+check and the `DOPPLER_REFS` 3/6/8 benches pass, and the floorplan check
+fails its utilization item (48.1% against 46 +- 2%). The clip guard
+revision is not signed off yet: run 25 was stopped at the start of its ECO,
+and the ECO of the current commit was run on the same base database (run
+28), not within one clean `make signoff`. The current commit differs from
+590632e in the ECO scripts and in `flow/route_midpoints.py`, which the
+base's routed repair stages also read; that script changed only for nets
+with a load that the driver's wire does not reach, which no base run
+reported (runs 22, 23 and 25), so the base should come out the same, but no
+clean run of the current commit has shown it. Release 1.0 is not declared.
 
 | Revision | Status | Source |
 |---|---|---|
-| Base (ID revision 0x01, ships) | SIGNOFF PASS, 30 checks, on run 23's resumed build; not yet from a clean checkout | run 23 |
-| Clip guard ECO (ID revision 0x02) | SIGNOFF FAIL in run 24 on run 23's base: 26 checks pass (equiv, rtl, frozen, goals with 141 cells added and 49 moved, routing, DRC, LVS, IR drop, power); setup passes (+0.077 ns); antenna fails on 2 nets; open hold (-0.045 ns at ff on one scan stitch of a new flop), slew (97 pins at ss, 4 at tt) and clock-pin slew (189 ps on 5 pins) | run 24 |
+| Base (ID revision 0x01, ships) | SIGNOFF PASS, 30 checks, from a clean checkout in one go | run 25 |
+| Clip guard ECO (ID revision 0x02) | not signed off: on the base database of runs 23 and 25 (commit 5074d79) sign-off passes slack (+0.132 ns at ss, +0.026 ns hold at ff), clocks, antenna, equiv, rtl, frozen, goals (120 cells added, 29 moved), routing, DRC, LVS, IR drop and power, and stays open on slew (30 pins at ss on one repeater's loads, 0.918 ns against 0.75); not yet run inside a clean `make signoff` | run 28 |
 
 ## Targets and results
 
-Figures from run 23 (run 20's clean checkout of commit 5be4b81, resumed
-from its detailed routing through run 22's routed repair and run 23's
-last-fix stage, signed off again under commit 2a1969e) unless another run
-is named. Slack is at ss_100C_1v60 for setup and at every corner for hold,
+Figures from run 25 (a clean checkout of commit 590632e, whose final
+database is byte-identical to run 23's) unless another run is named.
+Slack is at ss_100C_1v60 for setup and at every corner for hold,
 with 5% OCV and the specification's uncertainties, on parasitics extracted
 from the routed layout. The SRAMs have only a typical timing view, so paths
 through their pins are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core setup | 12.5 ns period, 0.4 ns uncertainty | +0.289 ns at ss (+0.285 in run 20) | run 23 |
-| Hold | 50 ps uncertainty, at every corner | +0.030 ns at ff | run 23 |
-| Port skew | port registers within 0.5 ns of the mean clock arrival | 0.449 ns at ss | run 23 |
-| Clock tree | clock-pin slew at most 150 ps at tt | 127 ps at worst, no pin over; mean arrival over the clk_core port registers 5.600 ns at ss | run 23 |
-| Throughput | one cell per cycle | `bench_cycles_per_cell` 1.0 | run 23 |
-| Latency | constant, at most 1,048 cycles | 1,046 in every run, spread 0 | run 23 |
-| Size | about 36,000 cells | 56,413 cells after synthesis at `DOPPLER_REFS` 3, 68,999 placed with taps; 543,711 um2 of cells | run 23 |
-| Utilization | 46% of the area left by macros and halos | 48.1% of 1,171,784 um2 (cells and taps, routed; floorplan check fails at 46 +- 2) | run 23 |
-| Outline | 2:1, long edges north and south | die 2,632.96 x 1,316.48 um (3,466,239 um2), frozen | run 23 |
-| Routing layers | met1 to met4 | no signal or supply shape on met5 | run 23 |
-| Detailed route | no violation | 0 router violations, no short, no open | run 23 |
-| DRC | none | clean | run 23 |
-| LVS | clean | clean | run 23 |
-| Antennas | none | none | run 23 |
-| Slew and load | Liberty and SDC limits | no pin over (63 slew pins at ss and 4 SRAM read pins over their load in run 20) | run 23 |
-| Static IR drop | 2% per rail, 6 mW per macro | 0.41% (7.46 mV), fed at the assumed met5 crossings | run 23 |
-| Power | | 133.9 mW on the sustained workload | run 23 |
-| Scan | full scan, seven clk_core chains and one clk_reg chain | 836/837/836/836/836/837/836 and 87 flops, shift passes | run 23 |
-| ECO site | 35 +- 5% until the ECO | 34.7% on the final database, every member inside (floorplan check item passes) | run 23 |
-| Equivalence | final netlist equal to the synthesized one | pass | run 23 |
-| Netlist against RTL | | pass | run 23 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | run 23 |
-| Coverage | 90% of lines and branches | 99.1% and 97.7% | run 23 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (on the resumed build; the first sign-off of run 23 failed only on the old committed views and two stale pending rows) | run 23 |
+| clk_core setup | 12.5 ns period, 0.4 ns uncertainty | +0.289 ns at ss (+0.285 in run 20) | run 25 |
+| Hold | 50 ps uncertainty, at every corner | +0.030 ns at ff | run 25 |
+| Port skew | port registers within 0.5 ns of the mean clock arrival | 0.449 ns at ss | run 25 |
+| Clock tree | clock-pin slew at most 150 ps at tt | 127 ps at worst, no pin over; mean arrival over the clk_core port registers 5.600 ns at ss | run 25 |
+| Throughput | one cell per cycle | `bench_cycles_per_cell` 1.0 | run 25 |
+| Latency | constant, at most 1,048 cycles | 1,046 in every run, spread 0 | run 25 |
+| Size | about 36,000 cells | 56,413 cells after synthesis at `DOPPLER_REFS` 3, 68,999 placed with taps; 543,711 um2 of cells | run 25 |
+| Utilization | 46% of the area left by macros and halos | 48.1% of 1,171,784 um2 (cells and taps, routed; floorplan check fails at 46 +- 2) | run 25 |
+| Outline | 2:1, long edges north and south | die 2,632.96 x 1,316.48 um (3,466,239 um2), frozen | run 25 |
+| Routing layers | met1 to met4 | no signal or supply shape on met5 | run 25 |
+| Detailed route | no violation | 0 router violations, no short, no open | run 25 |
+| DRC | none | clean | run 25 |
+| LVS | clean | clean | run 25 |
+| Antennas | none | none | run 25 |
+| Slew and load | Liberty and SDC limits | no pin over (63 slew pins at ss and 4 SRAM read pins over their load in run 20) | run 25 |
+| Static IR drop | 2% per rail, 6 mW per macro | 0.41% (7.46 mV), fed at the assumed met5 crossings | run 25 |
+| Power | | 133.9 mW on the sustained workload | run 25 |
+| Scan | full scan, seven clk_core chains and one clk_reg chain | 836/837/836/836/836/837/836 and 87 flops, shift passes | run 25 |
+| ECO site | 35 +- 5% until the ECO | 34.7% on the final database, every member inside (floorplan check item passes) | run 25 |
+| Equivalence | final netlist equal to the synthesized one | pass | run 25 |
+| Netlist against RTL | | pass | run 25 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | run 25 |
+| Coverage | 90% of lines and branches | 99.1% and 97.7% | run 25 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `make signoff` from a clean checkout in one go | run 25 |
 
 Cell counts are far above the planned 36,000 because the mapping averages
 6.5 um2 a cell. `DOPPLER_REFS` is 3, the accepted value (3 to 8) that comes
@@ -86,7 +90,7 @@ timing.
   assumed met5 mesh, clocks, modes).
 - `doc/design_review.rst`: faults found in the plan and their fixes.
 - `runs/`: the run table and a record of each run that decided something.
-- `views/base/`: the base revision's hand-off views from run 23 (generated by
+- `views/base/`: the base revision's hand-off views from runs 23 and 25 (generated by
   `make views`, checked against a fresh build by sign-off).
 - `model/`: the bit-exact reference model and the generator of `tests/cases/`.
 
@@ -154,14 +158,17 @@ is needed; sign-off's clock checks still apply.
 
 ## Open items
 
-The base has no row in `signoff/pending`; each miss of the ECO revision is
-a row there, with its figure and cause. In short:
+No row of `signoff/pending` covers a check of the base's sign-off; its
+floorplan check's miss stands there under the project's own key
+`check-floorplan`. Each miss of the ECO revision is a row there too, with
+its figure and cause. In short:
 
-- `make signoff` from a clean checkout, in one go, has not been run since
-  run 20; run 23's pass is on a build resumed from run 20's detailed
-  routing (the stages before it had unchanged inputs and, in runs 19 and
-  20, repeated exactly, but that is not the clean run). Release 1.0 waits
-  for it and for the ECO revision.
+- Run 25 is the clean-checkout `make signoff` of the base, in one go (about
+  four hours). Its ECO part was stopped at the start, since that commit's
+  ECO had been judged in runs 24 and 27; the clip guard revision of the
+  current commit has not yet been built inside one clean `make signoff`
+  (about five and a half hours for both revisions). Release 1.0 waits for
+  that run.
 - The last-fix stage (`flow/route_fix.tcl`, review row R44) took the four
   SRAM read nets from 268 to 347 um of wire to 40 to 70 um by giving them
   straight guides and routing them before the nets on their path, and
@@ -179,34 +186,38 @@ a row there, with its figure and cause. In short:
   round had run in one session without it. The cause is not known.
 - The floorplan check fails utilization on the routed database: 48.1% of
   the area left by macros and halos against 46 +- 2%, since diodes and the
-  routed repair add cells (run 23). Its ECO site item passes in run 23
-  (34.7%, every member inside), since the routed repair now holds the
-  site's members. Every other item passes.
+  routed repair add cells (run 25; row `check-floorplan` of
+  `signoff/pending`). Its ECO site item passes (34.7%, every member
+  inside), and every other item passes.
 - The first global route clears its overflow only after all its extra
   iterations and a second round (review row R35), in run 20 as before.
 - The band between the macro rows has about as many horizontal tracks (met1
   and met3 only) as its nets need: 53% of its met1 and 79% of its met3
   tracks across the busiest 260 um cut at global routing in run 20.
-- The clock insertion delay at the registers is 5.60 ns at ss (run 23,
-  integration notes). The trunk from the west pin takes 4.4 ns of it on
-  average, and the registers behind clock gates see 0.7 ns more than the
-  ungated ones.
-- Clip guard ECO (run 24, on run 23's base): the script adds 141 cells
-  (goal 150), moves 49 (goal 400), routes to zero and proves the patched
-  database against the reference (9,039 pins). A run whose router stops on
-  a pin without access is run again with that cell mirrored (review row
-  E8); on this base no cell needed it. Each clock leaf takes one new flop
-  at most (E9), nets routed again whose new guides run far around the band
-  get guides over their pins' box (E11), and one sizing round on the kit's
-  extraction follows the route (E10): it took setup from -0.896 ns (run
-  23) to +0.077 ns and the slew misses at ss from 347 pins to 97, and
-  cleared the load misses. Sign-off fails antenna on 2 nets that the
-  round's reroute left, and stays open on hold (-0.045 ns at ff, a new
-  flop's scan stitch; the round repairs setup only), on slew (23 nets
-  whose drivers are already the strongest of their kind; the ECO adds no
-  repeaters, since it uses 141 of its 150 cells) and on clock-pin slew
-  (189 ps at tt on 5 pins of leaves that gained a flop). The ECO
-  revision's views are built by `make signoff` and not committed.
+- The clock insertion delay at the clk_core port registers is 5.60 ns at
+  ss (run 25, integration notes). The trunk from the west pin takes 4.4 ns
+  of it on average, and the registers behind clock gates see 0.7 ns more
+  than the ungated ones.
+- Clip guard ECO (run 28, commit 5074d79, on the base database of runs 23
+  and 25, 12 threads): each changed pin keeps its old net behind one gate,
+  with the read bits' new terms collapsed and mapped by ABC onto the base's
+  registers (review row E12), so the edits add 100 cells (131 in run 24)
+  and 120 with repair and repeaters (goal 150), move 29 (goal 400), route
+  to zero and prove the patched database against the reference (9,039
+  pins). New flops move beside their clock leaf (E13) and stitch next to a
+  flop on it (E14), antenna rounds diode every failing pin (E15), and two
+  sizing rounds on the kit's extraction may add repeaters within the goal.
+  Sign-off passes slack, hold, clock-pin slew and antenna, and stays open
+  on slew only: 30 pins at ss (0.918 ns) on the loads of the repeater that
+  the last round put on the scan enable net that `u_gather.clip_event`
+  joined. A run whose router stops on a pin without access is run again
+  with that cell mirrored (E8); on this base no cell needed it.
+- `flow/guides.tcl` adds a guide on every layer of a pin's shapes, cut
+  layers included. The ECO uses it only for nets whose guides run three
+  times their pins' half perimeter; in an ECO trial on run 23's base with
+  twice the half perimeter as the bound (stopped, not numbered), a guide
+  on mcon stopped the router (DRT-0229). It is not changed yet, since the
+  base's last-fix stage reads it too.
 - `+test=resets` checks the register port's 15-cycle hold-off after a core
   reset (acknowledged 352 ns after `rst_core_n` rises). The plan does not say
   from which edge the 15 cycles count, so the bench checks only the bound
@@ -223,5 +234,6 @@ a row there, with its figure and cause. In short:
 - `make scan-shift` checks chain lengths and data, not the order of the flops
   in a chain, and runs shift only, with the SRAMs as stubs.
 - The base's views are committed in `views/base` from run 23, with
-  `[[rebuilt]]` entries (all nine equal in run 23's second sign-off). The clip guard revision's views are built by `make signoff` (run 24) and not committed. Release
-  1.0 is not declared.
+  `[[rebuilt]]` entries (all nine equal to run 25's fresh ones). The clip
+  guard revision's views are built by `make signoff` and not committed.
+  Release 1.0 is not declared.
