@@ -976,10 +976,7 @@ proc blif_body {side outputs} {
   return [list [dict keys $sources] $body]
 }
 
-# Outputs of the two netlists that differ, as their names; outputs are {name
-# reference_net base_net polarity}
-proc failing_outputs {folder outputs} {
-  set failing {}
+proc abc_program {} {
   set abc [auto_execok yosys-abc]
   if {$abc eq "" && [info exists ::env(YOSYS_EXE)]} {
     set abc [auto_execok [file join [file dirname $::env(YOSYS_EXE)] yosys-abc]]
@@ -987,6 +984,35 @@ proc failing_outputs {folder outputs} {
   if {$abc eq ""} {
     utl::error FLW 1009 "yosys-abc not found, so the proof cannot run"
   }
+  return $abc
+}
+
+proc write_model {path model sources outputs body} {
+  set file [open $path w]
+  puts $file ".model $model"
+  puts $file [join [blif_lines .inputs $sources] \n]
+  puts $file [join [blif_lines .outputs $outputs] \n]
+  puts $file [join $body \n]
+  puts $file ".end"
+  close $file
+}
+
+# Outputs of a failing pattern of two models, or none where they are equivalent
+proc cec_failing {reference_path base_path} {
+  set log [exec {*}[abc_program] -c "cec -T 1200 -C 100000 $reference_path $base_path" 2>@1]
+  if {[regexp {Networks are equivalent} $log]} {
+    return {}
+  }
+  if {![regexp {Verification failed for at least [0-9]+ outputs: *([^\n]*)} $log -> names] || ![llength $names]} {
+    utl::error FLW 1007 "ABC gave no verdict: [string range $log end-400 end]"
+  }
+  return $names
+}
+
+# Outputs of the two netlists that differ, as their names; outputs are {name
+# reference_net base_net polarity}
+proc failing_outputs {folder outputs} {
+  set failing {}
   for {set round 1} {$round <= 20} {incr round} {
     set kept [lmap output $outputs {expr {[lindex $output 0] in $failing ? [continue] : $output}}]
     if {![llength $kept]} {
@@ -996,25 +1022,12 @@ proc failing_outputs {folder outputs} {
     lassign [blif_body base [lmap output $kept {list [lindex $output 0] [lindex $output 2] [lindex $output 3]}]] \
       base_sources base_body
     set sources [lsort -unique [concat $reference_sources $base_sources]]
-    foreach side {reference base} {
-      set file [open $folder/eco_$side.blif w]
-      puts $file ".model $side"
-      foreach line [blif_lines .inputs $sources] {
-        puts $file $line
-      }
-      foreach line [blif_lines .outputs [lmap output $kept {lindex $output 0}]] {
-        puts $file $line
-      }
-      puts $file [join [set ${side}_body] \n]
-      puts $file ".end"
-      close $file
-    }
-    set log [exec $abc -c "cec -T 1200 -C 100000 $folder/eco_reference.blif $folder/eco_base.blif" 2>@1]
-    if {[regexp {Networks are equivalent} $log]} {
+    set names [lmap output $kept {lindex $output 0}]
+    write_model $folder/eco_reference.blif reference $sources $names $reference_body
+    write_model $folder/eco_base.blif base $sources $names $base_body
+    set names [cec_failing $folder/eco_reference.blif $folder/eco_base.blif]
+    if {![llength $names]} {
       return $failing
-    }
-    if {![regexp {Verification failed for at least [0-9]+ outputs: *([^\n]*)} $log -> names]} {
-      utl::error FLW 1007 "ABC gave no verdict: [string range $log end-400 end]"
     }
     lappend failing {*}$names
   }
@@ -1028,13 +1041,6 @@ proc failing_patches {folder patches} {
   set covers {
     or {{1- 1} {-1 1}} or~ {{1- 1} {-0 1}} and {{11 1}} and~ {{10 1}}
     xor {{10 1} {01 1}} xor~ {{11 1} {00 1}}
-  }
-  set abc [auto_execok yosys-abc]
-  if {$abc eq "" && [info exists ::env(YOSYS_EXE)]} {
-    set abc [auto_execok [file join [file dirname $::env(YOSYS_EXE)] yosys-abc]]
-  }
-  if {$abc eq ""} {
-    utl::error FLW 1009 "yosys-abc not found, so the proof cannot run"
   }
   set failing {}
   for {set round 1} {$round <= 10} {incr round} {
@@ -1071,25 +1077,11 @@ proc failing_patches {folder patches} {
       set copy_body [lmap line $copy_body {regsub -all {\m(n[0-9]+|zero)\M} $line {c\1}}]
     }
     set sources [lsort -unique [concat $reference_sources $base_sources $copy_sources]]
-    foreach {side body} [list reference $reference_body base [concat $base_body $copy_body $gates]] {
-      set file [open $folder/patch_$side.blif w]
-      puts $file ".model $side"
-      foreach line [blif_lines .inputs $sources] {
-        puts $file $line
-      }
-      foreach line [blif_lines .outputs $names] {
-        puts $file $line
-      }
-      puts $file [join $body \n]
-      puts $file ".end"
-      close $file
-    }
-    set log [exec $abc -c "cec -T 1200 -C 100000 $folder/patch_reference.blif $folder/patch_base.blif" 2>@1]
-    if {[regexp {Networks are equivalent} $log]} {
+    write_model $folder/patch_reference.blif reference $sources $names $reference_body
+    write_model $folder/patch_base.blif base $sources $names [concat $base_body $copy_body $gates]
+    set failed [cec_failing $folder/patch_reference.blif $folder/patch_base.blif]
+    if {![llength $failed]} {
       return $failing
-    }
-    if {![regexp {Verification failed for at least [0-9]+ outputs: *([^\n]*)} $log -> failed]} {
-      utl::error FLW 1007 "ABC gave no verdict: [string range $log end-400 end]"
     }
     foreach name $failed {
       lappend failing [lindex [lindex $kept [string range $name 1 end]] 0]
@@ -1127,13 +1119,9 @@ proc difference_patches {folder pairs} {
   lassign [blif_body base $base_outputs] base_sources base_body
   set base_body [lmap line $base_body {regsub -all {\m(n[0-9]+|zero)\M} $line {b\1}}]
   set sources [lsort -unique [concat $reference_sources $base_sources]]
-  set file [open $folder/difference.blif w]
-  puts $file ".model difference"
-  puts $file [join [blif_lines .inputs $sources] \n]
-  puts $file [join [blif_lines .outputs [concat $names [lmap name $names {string cat u $name}] [lmap name $names {string cat w $name}]]] \n]
-  puts $file [join [concat $reference_body $base_body $gates] \n]
-  puts $file ".end"
-  close $file
+  write_model $folder/difference.blif difference $sources \
+    [concat $names [lmap name $names {string cat u $name}] [lmap name $names {string cat w $name}]] \
+    [concat $reference_body $base_body $gates]
 
   # Plain logic cells only
   set liberty [lindex [lsearch -all -inline $::env(LIB_FILES) *sky130_fd_sc_hd__*] 0]
@@ -1146,17 +1134,10 @@ proc difference_patches {folder pairs} {
     }
   }
   set excluded [concat {*}[lmap cell_name [lsort -unique $excluded] {list -X $cell_name}]]
-  set abc [auto_execok yosys-abc]
-  if {$abc eq "" && [info exists ::env(YOSYS_EXE)]} {
-    set abc [auto_execok [file join [file dirname $::env(YOSYS_EXE)] yosys-abc]]
-  }
-  if {$abc eq ""} {
-    utl::error FLW 1009 "yosys-abc not found, so the patches cannot be made"
-  }
   file delete $folder/difference_mapped.blif
   set script "read_lib -s $excluded $liberty; read_blif $folder/difference.blif;\
     strash; collapse; strash; dc2; map -a; write_blif $folder/difference_mapped.blif"
-  if {[catch {exec timeout 600 {*}$abc -c $script > $folder/difference.log 2>@1} message]
+  if {[catch {exec timeout 600 {*}[abc_program] -c $script > $folder/difference.log 2>@1} message]
       || ![file exists $folder/difference_mapped.blif]} {
     note "difference patches: ABC stopped ($message), none made"
     return [dict create]
