@@ -143,6 +143,11 @@ ns), the four-state check passes, and the floorplan check fails
 utilization only (48.2%); the ECO site is 39.3% dense, released to the
 clip guard.
 
+Commit 429da4b then wrote the proof steps of ``flow/eco_cones.tcl`` once
+instead of three times. Run on run 23's base up to the patches, it repeated
+run 28's cone plan lines and difference patch sizes, and refuted the four
+bad patches again; the whole ECO was not run again on it.
+
 What was not run: none of these runs is a clean-checkout ``make signoff``,
 and their sign-offs were not recorded. Run 25's base database, from a clean
 checkout, is byte-identical to run 23's, on which these ran.

@@ -26,9 +26,11 @@ build. Of the project's own scripts on it, the scan shift, the four-state
 check and the `DOPPLER_REFS` 3/6/8 benches pass, and the floorplan check
 fails its utilization item (48.1% against 46 +- 2%). The clip guard
 revision is not signed off yet: run 25 was stopped at the start of its ECO,
-and the ECO of the current commit was run on the same base database (run
-28), not within one clean `make signoff`. The current commit differs from
-590632e in the ECO scripts and in `flow/route_midpoints.py`, which the
+and the ECO of commit 5074d79 was run on the same base database (run 28),
+not within one clean `make signoff`; the current commit only writes that
+ECO's proof steps once (run on run 23's base up to the edits, it repeated
+run 28's plan and patches). The current commit differs from 590632e in the
+ECO scripts and in `flow/route_midpoints.py`, which the
 base's routed repair stages also read; that script changed only for nets
 with a load that the driver's wire does not reach, which no base run
 reported (runs 22, 23 and 25), so the base should come out the same, but no
