@@ -344,8 +344,11 @@ ECO_ROUTE_END_ITERATION := 10
 # kit's extraction read -0.896 ns on the STATUS read path, where new gates (a nand2_1 among
 # them) drive 0.11 to 0.16 pF at up to 2 ns of slew. In a trial on run 23's base with the
 # difference patches, one round left 22 slew pins at ss on 9 nets that its own resizing and
-# reroute had changed, and -0.129 ns on the read path; a second round takes those.
-ECO_REPAIR_ROUNDS := 2
+# reroute had changed, and -0.129 ns on the read path; a second round takes those. In run
+# 28 the second round's repeater on a scan enable net was itself over the slew limit, and
+# no round judged it: the routes after the last round are now judged too, and a third
+# round may repair what the second left.
+ECO_REPAIR_ROUNDS := 3
 ECO_FLIP_FILE := $(FLOW_DIR)/objects/sky130hd/rmf/eco/flip.txt
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_INPUTS)

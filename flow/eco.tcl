@@ -748,22 +748,109 @@ note "placement after repair: [llength $eco_added] new cells, [moved_cells] cell
 # Nets to route again: every net on a new or resized cell, and those that lost a pin
 global_connect
 touch_cell_nets $eco_added
+source $::env(PROJECT_DIR)/flow/guides.tcl
+# Guide length of a net along its runs, leaving out the one-gcell guides of vias and pins
+# (the measure of straighten_guides in guides.tcl)
+proc guided_length {net} {
+  set guided 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    incr guided [expr {[$box dx] + [$box dy] - 2 * $::guide_step}]
+  }
+  return $guided
+}
+# The guide length of each net before its wire is removed, by name
+set prior_guided [dict create]
+proc remove_wire {net} {
+  if {[llength [$net getGuides]]} {
+    dict set ::prior_guided [$net getName] [guided_length $net]
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+# Nets that already had a route and whose new guides run more than 1.3 times their prior
+# guides and 20 gcells more get guides over their pins' box on met1 to met4, grown by one
+# gcell on each side, and a guide on each pin's gcell on its routing layers (not on cut
+# layers, whose guides stopped the router with DRT-0229 in a trial). straighten_guides
+# judges a net by its pins' half perimeter, which a long net with many loads never
+# exceeds three times: in run 28, scan enable net scan_enable_1_43 (41 pins along 688 um)
+# gained one load 6 um from another, and its new guides ran 1,973 um where the base's ran
+# 800 (routed wire 936 um in the base, 1,835 um after, 551 of them on met4); its slew at
+# ss rose from 0.61 to 0.92 ns, and the repeater of the second sizing round, placed
+# halfway along that route, stood 120 um south of the loads. Returns the names changed.
+proc straighten_against_prior {nets} {
+  set step $::guide_step
+  set changed {}
+  foreach net $nets {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
+        || ![dict exists $::prior_guided [$net getName]]} {
+      continue
+    }
+    set prior [dict get $::prior_guided [$net getName]]
+    if {[guided_length $net] <= 1.3 * $prior + 20 * $step} {
+      continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      lappend points [pin_center $iterm]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $points] < 2} {
+      continue
+    }
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    $net clearGuides
+    foreach layer {met1 met2 met3 met4} {
+      add_guide $net $layer [expr {[lindex $xs 0] - $step}] [expr {[lindex $ys 0] - $step}] \
+        [expr {[lindex $xs end] + $step}] [expr {[lindex $ys end] + $step}]
+    }
+    foreach iterm [$net getITerms] {
+      lassign [pin_center $iterm] x y
+      set layers {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getName] ni $layers} {
+            lappend layers [$layer getName]
+          }
+        }
+      }
+      foreach layer $layers {
+        add_guide $net $layer $x $y $x $y 1
+      }
+    }
+    lappend changed [$net getName]
+  }
+  return $changed
+}
+# Both measures, each net judged once
+proc straighten_all {nets} {
+  set straight [straighten_guides $nets]
+  set rest [lmap net $nets {expr {[$net getName] in $straight ? [continue] : $net}}]
+  set long [straighten_against_prior $rest]
+  return [list [llength $straight] [llength $long]]
+}
+
 set touched {}
 foreach name [dict keys $eco_touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && ![$net isSpecial]} {
     lappend touched $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    remove_wire $net
   }
 }
 # The band runs close to full, so small overflows are left to the detailed router
 global_route -end_incremental -allow_congestion
 # Nets whose new guides run far around the band get guides over their pins' box instead
 # (guides.tcl; run 20: gather_samples[79], 47 um in the base, came back with 993 um)
-source $::env(PROJECT_DIR)/flow/guides.tcl
-note "guides: [llength [straighten_guides $touched]] of [llength $touched] nets to route given guides over their pins' box"
+lassign [straighten_all $touched] straight long
+note "guides: of [llength $touched] nets to route, $straight given guides over their pins' box for their\
+  half perimeter, $long for their prior guides"
 
 # Detailed routing
 # The router can stop on a pin without an access point (DRT-1231) on an old cell beside
@@ -908,15 +995,17 @@ proc antenna_rounds {stage} {
     }
     legalize $diodes
     global_connect
+    set antenna_nets {}
     foreach net_name $new_antennas {
       set net [$block findNet $net_name]
       lappend touched $net
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+      lappend antenna_nets $net
+      remove_wire $net
     }
     global_route -end_incremental -allow_congestion
-    note "$stage antenna round $round: [llength $diodes] diodes added"
+    lassign [straighten_all $antenna_nets] straight long
+    note "$stage antenna round $round: [llength $diodes] diodes added, $straight + $long nets given guides over\
+      their pins' box"
     route_touched
   }
 }
@@ -931,7 +1020,10 @@ antenna_rounds route
 # the wires that the router reads back). Drivers over a limit are made stronger by the
 # ratio of their miss (size_drivers.tcl), setup misses are repaired by sizing alone, so
 # that no cell is added, and the resized cells are legalized alone and their nets routed
-# again. ECO_REPAIR_ROUNDS rounds at most (the Makefile says why it is 0 for now).
+# again. ECO_REPAIR_ROUNDS rounds at most (the Makefile says why), and the last round's
+# routes are extracted and judged again, so that the log shows what the rounds left: in
+# run 28 the second, last round put a repeater on scan_enable_1_43 that no check saw, and
+# sign-off found its 29 loads at 0.918 ns of slew at ss.
 proc extract_corners {stem} {
   orfs_write_db $::env(RESULTS_DIR)/$stem.odb
   set ::routed_db $::env(RESULTS_DIR)/$stem.odb
@@ -968,12 +1060,18 @@ proc repeat_wires {nets round} {
   }
   return [repeat_all_wires [lrange $nets 0 [expr {$budget - 1}]] $round]
 }
-for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
+for {set round 1} {1} {incr round} {
   extract_corners 6_eco_routed_$round
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
   note "routed, extracted ($round): setup [format %.3f $setup] ns,\
     [sta::max_slew_violation_count] pins over the slew limit, [sta::max_capacitance_violation_count] over the load limit"
   if {$setup >= 0.05 && ![limit_misses]} {
+    break
+  }
+  if {$round > $::env(ECO_REPAIR_ROUNDS)} {
+    report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(OBJECTS_DIR)/eco/limits_left.rpt
+    note "after $::env(ECO_REPAIR_ROUNDS) repair rounds: setup [format %.3f $setup] ns and [limit_misses] limit\
+      misses left (limits_left.rpt)"
     break
   }
   set masters [dict create]
@@ -1011,12 +1109,12 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   }
   dict for {name net} $nets {
     lappend touched $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    remove_wire $net
   }
   global_route -end_incremental -allow_congestion
-  note "guides ($round): [llength [straighten_guides [dict values $nets]]] of [dict size $nets] nets to route given guides over their pins' box"
+  lassign [straighten_all [dict values $nets]] straight long
+  note "guides ($round): of [dict size $nets] nets to route, $straight given guides over their pins' box for\
+    their half perimeter, $long for their prior guides"
   route_touched
   antenna_rounds repair_$round
 }
