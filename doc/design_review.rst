@@ -18,9 +18,9 @@ sign-off, R41 from run 19's, R42 and R43 from run 20's, R44 from runs 21
 and 22, E1 to E5 from a reading of the
 clip guard ECO plan against the requirements and the RTL where it attaches, E6
 and E7 from run 17's ECO revision, E8 from the ECO trials on runs 18 and 19,
-E9 and E10 from run 20's ECO revision, E11 from reading its guides, and E12
+E9 and E10 from run 20's ECO revision, E11 from reading its guides, E12
 to E15 from run 24's ECO revision and the ECO trials on run 23's base (runs
-26 to 28).
+26 to 28), and E16 from run 28's sign-off and run 29.
 
 The last column names the run that covers each row. Directed bench runs are
 named by their ``+test`` argument, and replays of the reference model's cases
@@ -675,8 +675,9 @@ the README, not here.
        already the strongest. With E12 to E15 (run 27: two rounds,
        repeaters within the goal) setup is +0.124 ns and hold +0.027 ns,
        and 54 slew pins at ss remain on three nets whose routed wires the
-       repeater search could not follow (E15). Open: run 28 leaves 30 pins
-       at ss on one repeater's loads (E15).
+       repeater search could not follow (E15). Run 28 left 30 pins at ss
+       on one repeater's loads; run 30, with E16 and three rounds, leaves
+       none, and sign-off reads +0.143 ns at ss.
    * - E11
      - The nets that the ECO routes again come back far longer than in the
        base because their new global guides run around the band, which the
@@ -762,8 +763,35 @@ the README, not here.
        at ss (worst 0.855 ns) because their routed wires reach some loads
        only through pin shapes, which the repeater search did not follow
        (``flow/route_midpoints.py``, which now joins the points inside a
-       pin's shape when a load is not reached). Open. Run 28, with that
+       pin's shape when a load is not reached). Run 28, with that
        fix: the rounds repeated 8 nets and left none over a limit on
        their own extraction, but sign-off finds 30 pins at ss (0.918 ns)
        on the loads of the second round's repeater on a scan enable net,
-       which no later round judged.
+       which no later round judged (E16). Run 30: 20 diodes, none left;
+       no pin over a limit at sign-off.
+   * - E16
+     - A new flop's scan enable joins an old scan enable net 6 um from one
+       of its 41 loads, and the whole net is routed again: in run 28 the
+       incremental global route sent ``scan_enable_1_43`` around the band
+       (1,973 um of guides against the base's 800, 1,835 um of wire against
+       936, 551 um of it on met4), its slew at ss rose from 0.61 to 0.92
+       ns, and the second sizing round's repeater, halfway along that
+       route, stood 120 um south of the loads; no round judged the
+       repeater's net, and sign-off found 30 pins at 0.918 ns. E11's test
+       (three times the pins' half perimeter) cannot catch a long net of
+       many loads. Guides over the pins' box for every net that ran long
+       against its prior guides (run 29) covered nets that had gained a
+       load 470 um away, and the router left 132 shorts.
+     - serious
+     - The ECO keeps each rerouted net's guides from before its wire is
+       removed. A net of 10 pins or more whose pins all lie within 10
+       gcells of those guides gets them back when its new guides run over
+       1.3 times the prior guides plus the new pins' distance to them, and
+       20 gcells more, with a guide from each new pin to the nearest prior
+       guide. The routes after the last sizing round are judged again, and
+       up to three rounds run (``flow/eco.tcl``, ``ECO_REPAIR_ROUNDS``).
+     - Run 30: six nets (five scan enable nets and ``gather_samples[1]``)
+       took their prior guides back; first extraction 157 slew pins (235
+       in run 28); the third round repeated ``u_regs.clip_closed`` and the
+       last check found none over a limit. Sign-off: SIGNOFF PASS, no pin
+       over a limit, setup +0.143 ns at ss, hold +0.022 ns at ff.

@@ -9,8 +9,9 @@ tested cell per ``clk_core`` cycle on the east edge, and is configured through
 the register port on the south edge. The block uses met1 to met4 and leaves
 met5 to the chip's power mesh. What is seen at the ports and registers is
 specified in *Interface of the range-Doppler map fuser*, and how the block is
-built is in *Plan of the range-Doppler map fuser*. The block is not signed off
-yet (see the last section).
+built is in *Plan of the range-Doppler map fuser*. The base revision is
+signed off from a clean checkout (run 25), and the clip guard revision on a
+resumed build (run 30); see the last section.
 
 Revisions
 ---------
@@ -73,10 +74,14 @@ with the kit's OpenRCX rules. The SRAMs have only a typical timing view, which
 the flow uses at every corner, so every path through a macro in the timing
 models is an estimate.
 
-No view set has been built yet from a signed-off database. The base's views
-were built once from a trial database (see the run 16 trial record in runs/). For the
-clip guard revision, ``make views VARIANT=eco`` takes its final database
-from ``make eco``, which needs the base's final database first.
+The base's views were built from run 23's final database, and all nine
+committed ones equal run 25's fresh build; the clip guard's come from run
+30's ECO database (``make views VARIANT=eco`` takes the final database of
+``make eco``, which needs the base's final database first). The LEF,
+Liberty, SDC and CSV files of both sets are committed in ``views/base`` and
+``views/eco``, and each revision's sign-off compares them with a fresh
+build. The two abstracts and pin tables are the same; the timing models and
+scan tables differ.
 
 Pins
 ----
@@ -210,7 +215,11 @@ tt_025C_1v80    3.12 ns       1.34 ns
 ff_n40C_1v95    2.07 ns       0.89 ns
 ==============  ============  ============
 
-The standalone SDCs of the views state the same figures.
+The standalone SDCs of the views state the same figures. The clip guard
+revision keeps the tree's buffers and adds its eight flops to existing
+leaves; its sign-off (run 30) puts the mean over the ``clk_core`` port
+registers at 5.615 ns at ss, 3.129 ns at tt and 2.068 ns at ff, within 15
+ps of the base's, with those registers within 0.463 ns of it at ss.
 Run 13 had 4.77 ns at ss. Moving the leaf buffers of registers that sit
 across a macro row to their sinks (from run 14) made some port registers
 early, and their balancing raised the mean again. After each sign-off run,
@@ -313,8 +322,10 @@ those of run 25's final database (the same since run 13). The clip guard
 ECO adds each of its 8 new flops to a ``clk_core`` chain, away from a
 chain's end and next to a flop on its own clock leaf where it can: chains
 0 to 4 each gain one or two (837/838/838/838/838/837/836 and 87 in run
-27), so those chains are longer in that revision. ``rmf_scan_chains.csv``
-and ``rmf_scan_order.csv`` give each revision's own chains.
+30), so those chains are longer in that revision, and ``make scan-shift``
+shifted through all eight on run 30's ECO database (3,672 cycles at 40
+ns). ``rmf_scan_chains.csv`` and ``rmf_scan_order.csv`` give each
+revision's own chains.
 
 =======  ==========  =====
 Chain    Clock       Flops
@@ -359,26 +370,39 @@ A coarser mesh gives a larger drop inside the block.
 =================================  =========================  ======
 Figure                             Value                      Run
 =================================  =========================  ======
-Power, sustained workload, tt      133.9 mW                   23
-Current per rail                   74.4 mA (133.9 mW /        23,
+Power, sustained workload, tt      133.9 mW (base),           25,
+                                   134.1 mW (clip guard)      30
+Current per rail                   74.4 mA (133.9 mW /        25,
                                    1.8 V, derived)            derived
-Static IR drop per rail            0.41% (7.46 mV) against    23
-                                   the 2% (36 mV) budget
+Static IR drop per rail            0.41% (7.46 mV) against    25, 30
+                                   the 2% (36 mV) budget,
+                                   both revisions
 =================================  =========================  ======
 
 The block's drop adds to the chip mesh's, so the chip must leave the block
-its share of the 2% budget. Run 23's 7.46 mV holds only for the assumed mesh.
+its share of the 2% budget. Run 25's 7.46 mV holds only for the assumed mesh.
 
 For power and IR drop, the sign-off configuration adds the specification's
-assumption of 6 mW to each of the nine macros. The SRAM model's own power per
-macro has not been measured against that assumption. Run 23's power check put
+assumption of 6 mW to each of the nine macros. Run 25's power check put
 83.3 mW of its 133.9 mW in the macros, with the 6 mW added to each included.
+The SRAM model's own power on the same workload, read from that check's
+per-instance report, is 3.10 to 3.12 mW for each 1 KB macro (3.07 mW of it
+internal, 0.02 to 0.04 mW switching, 0.01 mW leakage) and 4.44 mW for the
+2 KB gain table: 29.3 mW for the nine, against the 54 mW that the 6 mW
+assumption gives. The model's internal power is the same for every 1 KB
+macro, whatever its reads and writes, and the SRAM views are typical only,
+so the 6 mW per macro stays the figure that power and IR drop are signed
+off with.
 
 Open items
 ----------
 
 The base reached SIGNOFF PASS in run 25, a ``make signoff`` from a clean
-checkout in one go. The clip guard revision is not signed off. ``signoff/pending`` lists every check that is not met, with its
-figure and cause, and the README gives the latest results and open items.
+checkout in one go. The clip guard revision reached SIGNOFF PASS in run 30,
+its ECO run on the base database of runs 23 and 25 in a resumed build; it
+has not yet been built inside a clean ``make signoff``. The floorplan
+check's utilization item fails on both (48.1% and 48.2% against 46 +- 2%).
+``signoff/pending`` lists every check that is not met, with its figure and
+cause, and the README gives the latest results and open items.
 Every figure that crosses an SRAM pin rests on the typical-only SRAM model
 and is an estimate.

@@ -759,58 +759,103 @@ proc guided_length {net} {
   }
   return $guided
 }
-# The guide length of each net before its wire is removed, by name
-set prior_guided [dict create]
+# The guides of each net before its wire is removed, by name: layer, via layer, box,
+# congested, connected to a pin, jumper
+set prior_guides [dict create]
 proc remove_wire {net} {
-  if {[llength [$net getGuides]]} {
-    dict set ::prior_guided [$net getName] [guided_length $net]
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [expr {[$guide getViaLayer] eq "NULL" ? [$guide getLayer] : [$guide getViaLayer]}]
+    lappend guides [list [[$guide getLayer] getName] [$via getName] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  if {[llength $guides]} {
+    dict set ::prior_guides [$net getName] $guides
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-# Nets that already had a route and whose new guides run more than 1.3 times their prior
-# guides and 20 gcells more get guides over their pins' box on met1 to met4, grown by one
-# gcell on each side, and a guide on each pin's gcell on its routing layers (not on cut
-# layers, whose guides stopped the router with DRT-0229 in a trial). straighten_guides
-# judges a net by its pins' half perimeter, which a long net with many loads never
-# exceeds three times: in run 28, scan enable net scan_enable_1_43 (41 pins along 688 um)
-# gained one load 6 um from another, and its new guides ran 1,973 um where the base's ran
-# 800 (routed wire 936 um in the base, 1,835 um after, 551 of them on met4); its slew at
-# ss rose from 0.61 to 0.92 ns, and the repeater of the second sizing round, placed
-# halfway along that route, stood 120 um south of the loads. Returns the names changed.
-proc straighten_against_prior {nets} {
+# Distance from a point to a box, and the box's point nearest it
+proc box_nearest {point x0 y0 x1 y1} {
+  lassign $point x y
+  set nx [expr {min(max($x, $x0), $x1)}]
+  set ny [expr {min(max($y, $y0), $y1)}]
+  return [list [expr {abs($x - $nx) + abs($y - $ny)}] $nx $ny]
+}
+# A net of 10 pins or more that had a route, and whose pins all lie within 10 gcells of
+# its prior guides, gets those guides back when its new guides run more than 1.3 times
+# what it needs (its prior guides and each new pin's distance to them) and 20 gcells more,
+# with a guide on met1 to met4 from each new pin to the nearest prior guide and one on the
+# pin's own routing layers. straighten_guides judges a net by its pins' half perimeter,
+# which fits nets of a few pins, but a long net with many loads never exceeds it three
+# times: in run 28, scan enable net scan_enable_1_43 (41 pins along 688 um) gained one
+# load 6 um from another, and its new guides ran 1,973 um where the base's ran 800
+# (routed wire 936 um in the base, 1,835 um after, 551 of them on met4); its slew at ss
+# rose from 0.61 to 0.92 ns, and the repeater of the second sizing round, placed halfway
+# along that route, stood 120 um south of the loads. In run 29, every rerouted net judged
+# against its prior guides (66 of them) got guides over its pins' box instead; that box
+# lay over nets that had gained a far load, such as core_addr[12] (34 um of guides in the
+# base, a new load 470 um north), and the router left 132 shorts. In run 30 this gives
+# five scan enable nets and gather_samples[1] their prior guides back. Returns the names
+# of the nets changed.
+proc restore_prior_guides {nets} {
   set step $::guide_step
+  set tech [ord::get_db_tech]
   set changed {}
   foreach net $nets {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
-        || ![dict exists $::prior_guided [$net getName]]} {
+        || ![dict exists $::prior_guides [$net getName]] || [llength [$net getITerms]] < 10} {
       continue
     }
-    set prior [dict get $::prior_guided [$net getName]]
-    if {[guided_length $net] <= 1.3 * $prior + 20 * $step} {
-      continue
+    set prior [dict get $::prior_guides [$net getName]]
+    set prior_length 0
+    foreach guide $prior {
+      lassign $guide layer via x0 y0 x1 y1
+      incr prior_length [expr {($x1 - $x0) + ($y1 - $y0) - 2 * $step}]
     }
-    set points {}
+    # Each pin's distance to the nearest prior guide, and that guide's nearest point
+    set stubs {}
+    set added 0
+    set far 0
     foreach iterm [$net getITerms] {
-      lappend points [pin_center $iterm]
+      set point [pin_center $iterm]
+      set best ""
+      foreach guide $prior {
+        lassign $guide layer via x0 y0 x1 y1
+        set near [box_nearest $point $x0 $y0 $x1 $y1]
+        if {$best eq "" || [lindex $near 0] < [lindex $best 0]} {
+          set best $near
+        }
+      }
+      lassign $best distance nx ny
+      if {$distance > 10 * $step} {
+        set far 1
+        break
+      }
+      if {$distance > 0} {
+        lappend stubs [list $iterm {*}$point $nx $ny]
+        incr added $distance
+      }
     }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    if {[llength $points] < 2} {
+    if {$far || [guided_length $net] <= 1.3 * ($prior_length + $added) + 20 * $step} {
       continue
     }
-    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
     $net clearGuides
-    foreach layer {met1 met2 met3 met4} {
-      add_guide $net $layer [expr {[lindex $xs 0] - $step}] [expr {[lindex $ys 0] - $step}] \
-        [expr {[lindex $xs end] + $step}] [expr {[lindex $ys end] + $step}]
+    foreach guide $prior {
+      lassign $guide layer via x0 y0 x1 y1 congested term jumper
+      set made [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
+        [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $made setIsConnectedToTerm $term
+      $made setIsJumper $jumper
     }
-    foreach iterm [$net getITerms] {
-      lassign [pin_center $iterm] x y
+    foreach stub $stubs {
+      lassign $stub iterm x y nx ny
+      foreach layer {met1 met2 met3 met4} {
+        add_guide $net $layer $x $y $nx $ny
+      }
       set layers {}
       foreach mpin [[$iterm getMTerm] getMPins] {
         foreach shape [$mpin getGeometry] {
@@ -832,7 +877,7 @@ proc straighten_against_prior {nets} {
 proc straighten_all {nets} {
   set straight [straighten_guides $nets]
   set rest [lmap net $nets {expr {[$net getName] in $straight ? [continue] : $net}}]
-  set long [straighten_against_prior $rest]
+  set long [restore_prior_guides $rest]
   return [list [llength $straight] [llength $long]]
 }
 
@@ -850,7 +895,7 @@ global_route -end_incremental -allow_congestion
 # (guides.tcl; run 20: gather_samples[79], 47 um in the base, came back with 993 um)
 lassign [straighten_all $touched] straight long
 note "guides: of [llength $touched] nets to route, $straight given guides over their pins' box for their\
-  half perimeter, $long for their prior guides"
+  half perimeter, $long their prior guides back"
 
 # Detailed routing
 # The router can stop on a pin without an access point (DRT-1231) on an old cell beside
@@ -1004,8 +1049,8 @@ proc antenna_rounds {stage} {
     }
     global_route -end_incremental -allow_congestion
     lassign [straighten_all $antenna_nets] straight long
-    note "$stage antenna round $round: [llength $diodes] diodes added, $straight + $long nets given guides over\
-      their pins' box"
+    note "$stage antenna round $round: [llength $diodes] diodes added, $straight nets given guides over their\
+      pins' box, $long their prior guides back"
     route_touched
   }
 }
@@ -1114,7 +1159,7 @@ for {set round 1} {1} {incr round} {
   global_route -end_incremental -allow_congestion
   lassign [straighten_all [dict values $nets]] straight long
   note "guides ($round): of [dict size $nets] nets to route, $straight given guides over their pins' box for\
-    their half perimeter, $long for their prior guides"
+    their half perimeter, $long their prior guides back"
   route_touched
   antenna_rounds repair_$round
 }

@@ -318,6 +318,26 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - 0 router violations; DRC clean (ECO)
      - 120 cells added, 29 moved
      - 545,109 um2 of cells (ECO)
+   * - 29
+     - run 23's base, commit cbe1baa: rerouted nets judged against their prior guides, given guides over their pins' box
+     - ECO first detailed route: 132 violations (shorts on two address nets with a new far load and on ``host_req``), then 207 and 282; stopped
+     - not run
+     - not run
+     - not run
+     - not run again
+     - 132 router violations left, stopped
+     - not counted
+     - not counted
+   * - 30
+     - run 23's base, the ECO of the commit that records it: nets of 10 pins or more given their prior guides back (E16), the last round judged, three rounds
+     - ECO sign-off, recorded: SIGNOFF PASS, 31 checks (views rebuilt among them); scan shift and four-state pass; floorplan check fails utilization (48.2%)
+     - +0.143 (ECO)
+     - 0
+     - +0.022 (ECO)
+     - not run again
+     - 0 router violations; DRC clean (ECO)
+     - 121 cells added (141 with 20 diodes), 29 moved
+     - 545,095 um2 of cells (ECO)
 
 Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``03_placed.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
@@ -328,4 +348,5 @@ Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``16_clip_guard_trial.rst``, ``17_signoff.rst``, ``18_signoff.rst``,
 ``19_signoff.rst``, ``20_signoff.rst``, ``21_signoff.rst`` and
 ``23_signoff.rst`` (runs 22 and 23), ``24_eco.rst``,
-``25_signoff.rst`` and ``27_eco.rst`` (runs 26 to 28).
+``25_signoff.rst``, ``27_eco.rst`` (runs 26 to 28) and ``30_eco.rst`` (runs
+29 and 30).

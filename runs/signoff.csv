@@ -17,17 +17,17 @@ rmf,timed_endpoints,29858
 rmf,wire_length_um,3.41104e+06
 rmf_eco,bench_cycles_per_cell,1
 rmf_eco,bench_latency_cycles,1046
-rmf_eco,cell_area_um2,544657
+rmf_eco,cell_area_um2,545095
 rmf_eco,core_area_um2,3.37971e+06
 rmf_eco,die_area_um2,3.46624e+06
-rmf_eco,excepted_endpoints,8784
+rmf_eco,excepted_endpoints,8780
 rmf_eco,exceptions,16
-rmf_eco,hold_slack_ns,-0.044983
+rmf_eco,hold_slack_ns,0.022387
 rmf_eco,latency_spread_cycles,0
 rmf_eco,max_delays_ns,52.5
 rmf_eco,period_ns,12.5
-rmf_eco,power_mw,134.165
-rmf_eco,setup_slack_ns,0.077438
+rmf_eco,power_mw,134.068
+rmf_eco,setup_slack_ns,0.142991
 rmf_eco,synth_cells,56491
-rmf_eco,timed_endpoints,29908
-rmf_eco,wire_length_um,3.46412e+06
+rmf_eco,timed_endpoints,29906
+rmf_eco,wire_length_um,3.45302e+06

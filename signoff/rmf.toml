@@ -82,7 +82,7 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "The register port addresses bytes but every access is a whole 32-bit word, so the specification ignores address bits 1:0"
 
-# Hand-off views, committed from run 19 and rebuilt by make views before the run
+# Hand-off views, committed from run 23 and rebuilt by make views before the run
 [[rebuilt]]
 committed = "views/base/*.lef"
 built = "build/flow/views/base/*.lef"

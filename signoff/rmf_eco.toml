@@ -96,3 +96,20 @@ reason = "In scan_mode the reset synchronizers are bypassed, so each domain take
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "The register port addresses bytes but every access is a whole 32-bit word, so the specification ignores address bits 1:0"
+
+# Hand-off views, committed from run 30 and rebuilt by make views VARIANT=eco before the run
+[[rebuilt]]
+committed = "views/eco/*.lef"
+built = "build/flow/views/eco/*.lef"
+
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built = "build/flow/views/eco/*.lib"
+
+[[rebuilt]]
+committed = "views/eco/*.sdc"
+built = "build/flow/views/eco/*.sdc"
+
+[[rebuilt]]
+committed = "views/eco/*.csv"
+built = "build/flow/views/eco/*.csv"
