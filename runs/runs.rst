@@ -338,6 +338,16 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - 0 router violations; DRC clean (ECO)
      - 121 cells added (141 with 20 diodes), 29 moved
      - 545,095 um2 of cells (ECO)
+   * - 31
+     - commit 102dd84 in run 25's clone and build folder: routed repair and last-fix stages again (``flow/route_midpoints.py`` changed), then the ECO
+     - GDS of both revisions; no sign-off run
+     - see runs 25 and 30
+     - see runs 25 and 30
+     - see runs 25 and 30
+     - not run again
+     - base and ECO databases byte-identical to runs 25 and 30
+     - as runs 25 and 30
+     - as runs 25 and 30
 
 Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``03_placed.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
@@ -348,5 +358,5 @@ Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``16_clip_guard_trial.rst``, ``17_signoff.rst``, ``18_signoff.rst``,
 ``19_signoff.rst``, ``20_signoff.rst``, ``21_signoff.rst`` and
 ``23_signoff.rst`` (runs 22 and 23), ``24_eco.rst``,
-``25_signoff.rst``, ``27_eco.rst`` (runs 26 to 28) and ``30_eco.rst`` (runs
-29 and 30).
+``25_signoff.rst``, ``27_eco.rst`` (runs 26 to 28), ``30_eco.rst`` (runs
+29 and 30) and ``31_resumed.rst``.

@@ -38,10 +38,12 @@ not declared: that waits for one `make signoff` from a clean checkout of
 the current commit, in one go, which builds and signs off both revisions
 (about five and a half hours). The current commit differs from 590632e in
 the ECO scripts and in `flow/route_midpoints.py`, which the base's routed
-repair stages also read; that script changed only for nets with a load that
-the driver's wire does not reach, which no base run reported (runs 22, 23
-and 25), so the base should come out the same, but no clean run of the
-current commit has shown it.
+repair and last-fix stages also read; that script changed only for nets
+with a load that the driver's wire does not reach, which no base run
+reported. Run 31 brought run 25's clone and build folder to the current
+code and ran those two stages again from run 25's detailed route: the
+routed and final databases came out byte-identical to runs 23 and 25.
+Its `make eco` then repeated run 30's ECO database byte for byte.
 
 | Revision | Status | Source |
 |---|---|---|
