@@ -348,6 +348,16 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - base and ECO databases byte-identical to runs 25 and 30
      - as runs 25 and 30
      - as runs 25 and 30
+   * - 32
+     - release 1.0: ``make signoff`` from a clean checkout of commit e349e90, in one go
+     - GDS and SIGNOFF PASS of both revisions (30 and 31 checks); the ECO's scan shift overran its 300 s time-out
+     - +0.289 base, +0.143 ECO
+     - 0
+     - +0.030 base, +0.022 ECO
+     - none
+     - base and ECO databases byte-identical to runs 25 and 30; 0 router violations, DRC clean
+     - as runs 25 and 30
+     - as runs 25 and 30
 
 Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``03_placed.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
@@ -359,4 +369,4 @@ Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``19_signoff.rst``, ``20_signoff.rst``, ``21_signoff.rst`` and
 ``23_signoff.rst`` (runs 22 and 23), ``24_eco.rst``,
 ``25_signoff.rst``, ``27_eco.rst`` (runs 26 to 28), ``30_eco.rst`` (runs
-29 and 30) and ``31_resumed.rst``.
+29 and 30), ``31_resumed.rst`` and ``32_release.rst``.

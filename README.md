@@ -15,45 +15,49 @@ line-delay memories and the gain table.
 RTL freeze is declared at commit 83f6c19, the last change to `rtl/`, and the
 outline is frozen at 2,632.96 x 1,316.48 um (the plan's Outline section).
 
-The base revision is signed off: `make signoff` from a clean checkout of
-commit 590632e, with an empty build folder and in one go (run 25), ended
-`signoff run signoff/rmf.toml --record` with SIGNOFF PASS, 30 checks passing
-(slack, clocks, electrical, antenna, routing, DRC, LVS, grid, IR drop,
-equivalence, the rtl check, the benches and the committed views among them),
-and `signoff/pending` holds no row of the base's sign-off. Its final
-database is byte-identical to run 23's, whose sign-off passed on a resumed
-build. Of the project's own scripts on it, the scan shift, the four-state
-check and the `DOPPLER_REFS` 3/6/8 benches pass, and the floorplan check
-fails its utilization item (48.1% against 46 +- 2%).
+**Release 1.0.** `make signoff` from a clean checkout of commit e349e90,
+with an empty build folder and in one go (run 32), built and signed off
+both revisions. The release commit adds only run 32's record and the
+documents' account of it to that commit.
 
-The clip guard revision is signed off on a resumed build: the ECO of the
-current commit, run on the base database of runs 23 and 25 (run 30, `make
-eco-layout VARIANT=eco` at 12 threads, then `make views VARIANT=eco`),
-ended `signoff run signoff/rmf_eco.toml --record` with SIGNOFF PASS, 31
-checks passing (its committed views in `views/eco` rebuilt among them), and
-`signoff/pending` holds no row of its sign-off. Its scan shift and
-four-state check pass, and the floorplan check fails utilization (48.2%).
-It has not yet been built inside a clean `make signoff`, so release 1.0 is
-not declared: that waits for one `make signoff` from a clean checkout of
-the current commit, in one go, which builds and signs off both revisions
-(about five and a half hours). The current commit differs from 590632e in
-the ECO scripts and in `flow/route_midpoints.py`, which the base's routed
-repair and last-fix stages also read; that script changed only for nets
-with a load that the driver's wire does not reach, which no base run
-reported. Run 31 brought run 25's clone and build folder to the current
-code and ran those two stages again from run 25's detailed route: the
-routed and final databases came out byte-identical to runs 23 and 25.
-Its `make eco` then repeated run 30's ECO database byte for byte.
+- Base (ID revision 0x01, ships): `signoff run signoff/rmf.toml --record`
+  ended SIGNOFF PASS, 30 checks passing (slack, clocks, electrical,
+  antenna, routing, DRC, LVS, grid, IR drop, equivalence, the rtl check,
+  the benches and the committed views in `views/base` rebuilt among them).
+  Its final database is byte-identical to runs 23 and 25, and every
+  recorded figure but the RTL simulation's run time equals run 25's.
+- Clip guard ECO (ID revision 0x02): the ECO ran on that base database,
+  and `signoff run signoff/rmf_eco.toml --record` ended SIGNOFF PASS, 31
+  checks passing (the committed views in `views/eco` rebuilt among them).
+  Its final database is byte-identical to runs 30 and 31, and every
+  recorded figure but the RTL simulation's run time equals run 30's.
 
-| Revision | Status | Source |
-|---|---|---|
-| Base (ID revision 0x01, ships) | SIGNOFF PASS, 30 checks, from a clean checkout in one go | run 25 |
-| Clip guard ECO (ID revision 0x02) | SIGNOFF PASS, 31 checks, on the base database of runs 23 and 25 in a resumed build: setup +0.143 ns at ss, hold +0.022 ns at ff, clock-pin slew 127 ps at tt, no pin over a slew or load limit, 121 cells added (goal 150) and 29 moved (goal 400), IR drop 0.41%, power 134.1 mW; not yet run inside a clean `make signoff` | run 30 |
+`signoff/pending` holds no row of either sign-off and no 'tool:' row. Of
+the project's own scripts in run 32, the four-state check passes on both
+revisions, and the scan shift and the `DOPPLER_REFS` 3, 6 and 8 benches
+on the base. Two misses stand:
+
+- the floorplan check fails its utilization item on both revisions (48.1%
+  and 48.2% of the area left by macros and halos, against 46 +- 2%; row
+  `check-floorplan`);
+- the scan shift on the clip guard revision failed by its 300 s time-out
+  in run 32. Its netlist is identical to run 30's, whose shift passed
+  every chain in 225 s, and the same simulation run alone after run 32,
+  without a time-out, passed every chain in 310 s; the machine ran slower
+  in run 32 than in runs 25 and 30.
+
+The weaknesses that stand are listed under Open items.
+
+| Revision | Closed | Open | Source |
+|---|---|---|---|
+| Base (ID revision 0x01, ships) | SIGNOFF PASS, 30 checks: setup +0.289 ns at ss, hold +0.030 ns at ff, port skew 0.449 ns, clock-pin slew 127 ps at tt, IR drop 0.41%, power 133.9 mW; scan shift, four-state and `DOPPLER_REFS` 3/6/8 pass | floorplan check: utilization 48.1% against 46 +- 2% | run 32 (= run 25) |
+| Clip guard ECO (ID revision 0x02) | SIGNOFF PASS, 31 checks: setup +0.143 ns at ss, hold +0.022 ns at ff, port skew 0.463 ns, clock-pin slew 127 ps at tt, no pin over a slew or load limit, IR drop 0.41%, power 134.1 mW; 121 cells added (goal 150), 29 moved (goal 400); four-state passes | floorplan check: utilization 48.2% against 46 +- 2%; scan shift timed out at 300 s (passed in run 30 in 225 s, and alone after run 32 in 310 s) | run 32 (= run 30) |
 
 ## Targets and results
 
 Figures from run 25 (a clean checkout of commit 590632e, whose final
-database is byte-identical to run 23's) unless another run is named.
+database is byte-identical to run 23's), which run 32, the release run,
+repeated to the last digit, unless another run is named.
 Slack is at ss_100C_1v60 for setup and at every corner for hold,
 with 5% OCV and the specification's uncertainties, on parasitics extracted
 from the routed layout. The SRAMs have only a typical timing view, so paths
@@ -175,14 +179,13 @@ floorplan check's miss stands there under the project's own key
 `check-floorplan`. Each miss of the ECO revision is a row there too, with
 its figure and cause. In short:
 
-- Run 25 is the clean-checkout `make signoff` of the base, in one go (about
-  four hours). Its ECO part was stopped at the start, since that commit's
-  ECO had been judged in runs 24 and 27; the clip guard revision of the
-  current commit was signed off in run 30 on a resumed build, and has not
-  yet been built inside one clean `make signoff` (about five and a half
-  hours for both revisions: four for the base, 64 minutes for the ECO in
-  run 30, and the second sign-off and scripts). Release 1.0 waits for that
-  run.
+- Run 32 is the release run: a clean-checkout `make signoff` in one go
+  that built both revisions in 6 h 31 min (17:44 to 00:15; the base's
+  part 4 h 47 min, with CI beside it for the first 15 minutes). Runs 25
+  and 30 had signed them off before, the clip guard revision on a resumed
+  build. The machine ran slower than in those runs (detailed route 128
+  against 97 minutes), and the scan shift of the clip guard revision
+  overran its 300 s time-out (see above).
 - The last-fix stage (`flow/route_fix.tcl`, review row R44) took the four
   SRAM read nets from 268 to 347 um of wire to 40 to 70 um by giving them
   straight guides and routing them before the nets on their path, and
@@ -255,4 +258,4 @@ its figure and cause. In short:
   `[[rebuilt]]` entries (all nine equal to run 25's fresh ones). The clip
   guard revision's are committed in `views/eco` from run 30, with
   `[[rebuilt]]` entries in `signoff/rmf_eco.toml` (all nine equal in run
-  30's recorded sign-off). Release 1.0 is not declared.
+  30's recorded sign-off, and again in run 32's).
