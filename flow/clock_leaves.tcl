@@ -265,7 +265,8 @@ foreach net [$block getNets] {
   set ys [lsort -integer $ys]
   set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
   if {$span > 500 * $dbu && [llength $loads]} {
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $loads \
+    # A clkbuf_8 here gave 0.80 ns of slew at ss on the eight clkbuf_16 inputs it drove (run 34)
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $loads \
       -location [list [expr {$sum_x / [llength $loads] / double($dbu)}] [expr {$sum_y / [llength $loads] / double($dbu)}]] \
       -buffer_name clock_reg_repeater_$leaf_buffers -net_name clock_reg_repeater_$leaf_buffers
     utl::info FLW 997 "[$net getName]: [format %.0f [expr {$span / double($dbu)}]] um of pins, buffered at its loads"
@@ -279,8 +280,10 @@ foreach net [$block getNets] {
 # early get a clock buffer in front of their clock pins, one for each leaf net, and the
 # measure is repeated.
 set port_skew_target 0.2
-# clkbuf_2 gave 184 ps of slew at tt on eight registers (run 17), over the 150 ps limit
-set port_delay_cell sky130_fd_sc_hd__clkbuf_4
+# clkbuf_2 gave 184 ps of slew at tt on eight registers (run 17), and clkbuf_4 282 ps on
+# sixteen (run 34), over the 150 ps limit, so each buffer takes at most eight registers
+set port_delay_cell sky130_fd_sc_hd__clkbuf_8
+set port_group_limit 8
 estimate_parasitics -placement
 
 # Registers behind the data ports, through logic only, and their clock pins on one clock
@@ -389,7 +392,17 @@ foreach clock {clk_reg} {
     if {![dict size $early]} {
       break
     }
+    set groups {}
     dict for {net_name pins} $early {
+      set pins [lsort -command {apply {{a b} {
+        expr {[lindex [pin_centre [sta::sta_to_db_pin $a]] 0] - [lindex [pin_centre [sta::sta_to_db_pin $b]] 0]}
+      }}} $pins]
+      set count [expr {int(ceil([llength $pins] / double($port_group_limit)))}]
+      for {set part 0} {$part < $count} {incr part} {
+        lappend groups [lrange $pins [expr {$part * [llength $pins] / $count}] [expr {($part + 1) * [llength $pins] / $count - 1}]]
+      }
+    }
+    foreach pins $groups {
       set sum_x 0
       set sum_y 0
       foreach pin $pins {

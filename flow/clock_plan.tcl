@@ -24,10 +24,15 @@ set stage_cell [kit_cell clkbuf_4]
 set leaf_cell [kit_cell clkbuf_4]
 
 # Leaf clusters in sinks, and stages in leaf clusters
+# A clkbuf_16 leaf of 20 sinks over 150 um reached 0.21 ns at ss, 0.13 ns at tt, routed
+# (run 34), so a leaf takes at most 16 sinks over 120 um.
+# A sdlclkp_4 stage with four clkbuf_16 leaves came to 0.50 ns at ss on this estimate, so
+# a gate stage takes at most three.
 set group_limit 4
+set gate_group_limit 3
 set group_span [expr {300 * $dbu}]
-set leaf_limit 20
-set leaf_span [expr {150 * $dbu}]
+set leaf_limit 16
+set leaf_span [expr {120 * $dbu}]
 
 # Macro rows and the pocket east of the north row
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -165,7 +170,7 @@ foreach key [lsort [dict keys $groups]] {
   set clusters [lmap cluster [split_sinks [dict get $groups $key] $leaf_limit $leaf_span] {
     concat [list $cluster] [centre_of $cluster]
   }]
-  foreach part [split_sinks $clusters $group_limit $group_span] {
+  foreach part [split_sinks $clusters [expr {$gate_name eq "" ? $group_limit : $gate_group_limit}] $group_span] {
     lassign [centre_of $part] x y
     if {$gate_name eq ""} {
       set stage [new_cell $stage_cell clock_core_stage_$stage_count "" $x $y]
@@ -203,10 +208,15 @@ foreach key [lsort [dict keys $groups]] {
 utl::info FLW 1004 "clk_core: [dict size $gates] gates, $clones clones, $stage_count stages, $leaves leaf buffers, $sram_pins SRAM clock pins"
 
 # Trunk
-# A buffer at the west pin drives four at the band's centre, which drive the four
-# quarters of a spine along the band's centre line. The spine's wire delay is a few
-# picoseconds, so taps hung anywhere on it see the same edge. Each tap drives the stages
-# of one stretch of the band, about the same number each, strips included.
+# A buffer at the west pin drives a repeater half way to the band's centre, and that a
+# driver at the centre. With the pin buffer driving the 1.3 mm to the centre alone, its
+# loads saw 0.88 ns of slew at ss (run 34). From the centre the trunk branches along the
+# band's centre line to a driver at the middle of each half, and each of those drives four
+# spine drivers at the middles of the eighths of its half. Each spine driver's stretch
+# feeds the taps of that eighth, about the same number each, strips included. With four
+# spine drivers at the band's centre, the far quarters' spines ran 650 um to about 28 taps
+# and the taps saw 0.71 ns at ss (run 34); with one at the middle of each quarter the
+# estimate was still 0.59 ns.
 set tap_cell $trunk_cell
 set pin_box [[$block findBTerm clk_core] getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -214,9 +224,16 @@ foreach iterm [$port_net getITerms] {
   $iterm disconnect
 }
 set root [new_cell $trunk_cell clock_core_trunk_root $port_net [expr {[$core xMin] + 2 * $dbu}] $pin_y]
-set root_net [[$root findITerm X] getNet]
 set width [expr {[$core xMax] - [$core xMin]}]
 set middle_x [expr {[$core xMin] + $width / 2}]
+set repeater [new_cell $trunk_cell clock_core_trunk_repeater [[$root findITerm X] getNet] \
+  [expr {([$core xMin] + $middle_x) / 2}] $band_y]
+set centre [new_cell $trunk_cell clock_core_trunk_centre [[$repeater findITerm X] getNet] $middle_x $band_y]
+set halves {}
+foreach half {0 1} {
+  set x [expr {[$core xMin] + (2 * $half + 1) * $width / 4}]
+  lappend halves [[[new_cell $trunk_cell clock_core_trunk_half_$half [[$centre findITerm X] getNet] $x $band_y] findITerm X] getNet]
+}
 
 # Taps along the spine
 # A strip stage hangs on about 650 um of wire through a channel, so it gets a tap of its
@@ -246,20 +263,18 @@ foreach {zones tap_limit} {{band pocket} 4 {south north} 1} {
 }
 set tap_points [lsort -integer -index 1 $tap_points]
 
-# Spine quarters, all driven from the band's centre
-# The far quarters' wires pass over the near ones, so the near drivers come out smaller
-# when the levels are matched below.
+# Spine eighths, each driven from its middle
 set spines {}
-foreach quarter {0 1 2 3} side {-1 -1 1 1} {
-  set x [expr {$middle_x + $side * (5 + 5 * ($quarter == 0 || $quarter == 3)) * $dbu}]
-  lappend spines [[[new_cell $trunk_cell clock_core_trunk_$quarter $root_net $x $band_y] findITerm X] getNet]
+for {set eighth 0} {$eighth < 8} {incr eighth} {
+  set x [expr {[$core xMin] + (2 * $eighth + 1) * $width / 16}]
+  lappend spines [[[new_cell $trunk_cell clock_core_trunk_$eighth [lindex $halves [expr {$eighth / 4}]] $x $band_y] findITerm X] getNet]
 }
 foreach point $tap_points {
   lassign $point inst tap_x
-  set quarter [expr {min(3, max(0, int(4 * ($tap_x - [$core xMin]) / $width)))}]
-  [$inst findITerm A] connect [lindex $spines $quarter]
+  set eighth [expr {min(7, max(0, int(8 * ($tap_x - [$core xMin]) / $width)))}]
+  [$inst findITerm A] connect [lindex $spines $eighth]
 }
-utl::info FLW 1005 "clk_core trunk: a pin buffer, four spine drivers and $taps taps"
+utl::info FLW 1005 "clk_core trunk: a pin buffer, a repeater, a centre driver, two half drivers, eight spine drivers and $taps taps"
 
 # Trunk wires keep the default rule. With twice the width and spacing on met3 and met4 the
 # trunk routed clean, but the band's met3 is 80% used, and the last-fix stage's incremental
@@ -328,7 +343,8 @@ proc match_level {insts sizes slew_limit} {
   return [list $target $changed]
 }
 
-set spine_insts [lmap quarter {0 1 2 3} {$block findInst clock_core_trunk_$quarter}]
+set trunk_insts [lmap name {root repeater centre half_0 half_1} {$block findInst clock_core_trunk_$name}]
+set spine_insts [lmap eighth {0 1 2 3 4 5 6 7} {$block findInst clock_core_trunk_$eighth}]
 set tap_insts {}
 set gate_stages {}
 set buffer_stages {}
@@ -345,14 +361,60 @@ foreach inst [$block getInsts] {
     lappend gate_stages $inst
   }
 }
-foreach {label insts sizes slew_limit} [list \
-  "spine drivers" $spine_insts {clkbuf_4 clkbuf_8 clkbuf_16} 0.6 \
-  taps $tap_insts {clkbuf_2 clkbuf_4 clkbuf_8} 0.6 \
-  "gate stages" $gate_stages {sdlclkp_1 sdlclkp_2 sdlclkp_4} 0.45 \
-  "buffer stages" $buffer_stages {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16} 0.45 \
-  leaves $leaf_insts {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16} 0.3] {
-  lassign [match_level $insts $sizes $slew_limit] target changed
-  utl::info FLW 1006 "clk_core $label: $changed of [llength $insts] resized toward [format %.3f $target] ns"
+
+# Sizes and slew limits, on the placement estimate at ss
+# Routed, run 34's tree came out 25% slower in slew than this estimate, and tt about 0.62
+# of ss. Clock pins are held to 150 ps at tt and every pin to 0.75 ns at ss, so leaves
+# aim at 0.16 ns and the levels above at 0.40 ns, and the smallest sizes, which missed
+# both limits routed (clkbuf_2 taps 0.62 ns, sdlclkp_1 stages 0.92 ns), are left out.
+set levels [list \
+  trunk $trunk_insts {clkbuf_16} 0.40 \
+  "spine drivers" $spine_insts {clkbuf_16} 0.40 \
+  taps $tap_insts {clkbuf_8 clkbuf_16} 0.40 \
+  "gate stages" $gate_stages {sdlclkp_2 sdlclkp_4} 0.40 \
+  "buffer stages" $buffer_stages {clkbuf_4 clkbuf_8 clkbuf_16} 0.40 \
+  leaves $leaf_insts {clkbuf_8 clkbuf_16} 0.16]
+
+# Two passes from the top down, so that the second sees the loads of the sizes that the
+# first gave the levels below
+foreach pass {1 2} {
+  foreach {label insts sizes slew_limit} $levels {
+    if {[llength $sizes] < 2} {
+      foreach inst $insts {
+        $inst swapMaster [kit_cell [lindex $sizes 0]]
+      }
+      continue
+    }
+    lassign [match_level $insts $sizes $slew_limit] target changed
+    utl::info FLW 1006 "clk_core $label, pass $pass: $changed of [llength $insts] resized toward [format %.3f $target] ns"
+  }
+}
+
+# Slew last: a cell whose output edge is over its limit takes the next size up, level by
+# level from the top, since a larger cell loads the level above
+estimate_parasitics -placement
+foreach {label insts sizes slew_limit} $levels {
+  set raised 0
+  foreach inst $insts {
+    set size [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]
+    set index [lsearch -exact $sizes $size]
+    if {$index >= 0 && $index < [llength $sizes] - 1
+        && [get_property [output_pin $inst] slew_max_rise] > $slew_limit} {
+      $inst swapMaster [kit_cell [lindex $sizes $index+1]]
+      incr raised
+    }
+  }
+  estimate_parasitics -placement
+  set over 0
+  set worst 0.0
+  foreach inst $insts {
+    set slew [get_property [output_pin $inst] slew_max_rise]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $slew_limit} {
+      incr over
+    }
+  }
+  utl::info FLW 1013 "clk_core $label: $raised raised for slew, $over still over [format %.2f $slew_limit] ns, worst [format %.3f $worst] ns"
 }
 
 # The builder's and the flow's clock net repair leave the planned tree alone
