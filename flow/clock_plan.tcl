@@ -26,11 +26,12 @@ set leaf_cell [kit_cell clkbuf_4]
 # Leaf clusters in sinks, and stages in leaf clusters
 # A clkbuf_16 leaf of 20 sinks over 150 um reached 0.21 ns at ss, 0.13 ns at tt, routed
 # (run 34), so a leaf takes at most 16 sinks over 120 um.
-# A sdlclkp_4 stage with four clkbuf_16 leaves came to 0.50 ns at ss on this estimate, so
-# a gate stage takes at most three.
+# A sdlclkp_4 stage with four clkbuf_16 leaves, or three over 250 um, came to 0.50 ns at
+# ss on this estimate, so a gate stage takes at most three within 150 um.
 set group_limit 4
-set gate_group_limit 3
 set group_span [expr {300 * $dbu}]
+set gate_group_limit 3
+set gate_group_span [expr {150 * $dbu}]
 set leaf_limit 16
 set leaf_span [expr {120 * $dbu}]
 
@@ -170,7 +171,7 @@ foreach key [lsort [dict keys $groups]] {
   set clusters [lmap cluster [split_sinks [dict get $groups $key] $leaf_limit $leaf_span] {
     concat [list $cluster] [centre_of $cluster]
   }]
-  foreach part [split_sinks $clusters [expr {$gate_name eq "" ? $group_limit : $gate_group_limit}] $group_span] {
+  foreach part [split_sinks $clusters {*}[expr {$gate_name eq "" ? [list $group_limit $group_span] : [list $gate_group_limit $gate_group_span]}]] {
     lassign [centre_of $part] x y
     if {$gate_name eq ""} {
       set stage [new_cell $stage_cell clock_core_stage_$stage_count "" $x $y]
@@ -240,6 +241,7 @@ foreach half {0 1} {
 # own.
 set taps 0
 set tap_points {}
+set strip_taps {}
 foreach {zones tap_limit} {{band pocket} 4 {south north} 1} {
   set members_all [lsort -integer -index 1 [lmap entry $stages {expr {[lindex $entry 3] in $zones ? $entry : [continue]}}]]
   set tap_total [expr {int(ceil([llength $members_all] / double($tap_limit)))}]
@@ -258,6 +260,9 @@ foreach {zones tap_limit} {{band pocket} 4 {south north} 1} {
       [$stage findITerm [expr {[$stage findITerm A] ne "NULL" ? "A" : "CLK"}]] connect $tap_net
     }
     lappend tap_points [list [$block findInst clock_core_tap_$taps] $tap_x]
+    if {$tap_limit == 1} {
+      lappend strip_taps [$block findInst clock_core_tap_$taps]
+    }
     incr taps
   }
 }
@@ -351,7 +356,7 @@ set buffer_stages {}
 set leaf_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match clock_core_tap_* $name]} {
+  if {[string match clock_core_tap_* $name] && $inst ni $strip_taps} {
     lappend tap_insts $inst
   } elseif {[string match clock_core_stage_* $name]} {
     lappend buffer_stages $inst
@@ -363,16 +368,20 @@ foreach inst [$block getInsts] {
 }
 
 # Sizes and slew limits, on the placement estimate at ss
-# Routed, run 34's tree came out 25% slower in slew than this estimate, and tt about 0.62
-# of ss. Clock pins are held to 150 ps at tt and every pin to 0.75 ns at ss, so leaves
-# aim at 0.16 ns and the levels above at 0.40 ns, and the smallest sizes, which missed
-# both limits routed (clkbuf_2 taps 0.62 ns, sdlclkp_1 stages 0.92 ns), are left out.
+# Routed, run 34's register clock pins came out up to 25% slower in slew than this
+# estimate, and tt about 0.62 of ss. Its stage and tap nets came out up to twice the
+# estimate, and a strip tap's 640 um through a channel 2.3 times (0.36 to 0.85 ns). Clock
+# pins are held to 150 ps at tt and every pin to 0.75 ns at ss, so leaves aim at 0.16 ns,
+# stages and band taps at 0.32 ns, and strip taps are all clkbuf_16. The smallest sizes,
+# which missed both limits routed (clkbuf_2 taps 0.62 ns, sdlclkp_1 stages 0.92 ns), are
+# left out.
 set levels [list \
   trunk $trunk_insts {clkbuf_16} 0.40 \
   "spine drivers" $spine_insts {clkbuf_16} 0.40 \
-  taps $tap_insts {clkbuf_8 clkbuf_16} 0.40 \
-  "gate stages" $gate_stages {sdlclkp_2 sdlclkp_4} 0.40 \
-  "buffer stages" $buffer_stages {clkbuf_4 clkbuf_8 clkbuf_16} 0.40 \
+  "strip taps" $strip_taps {clkbuf_16} 0.32 \
+  "band taps" $tap_insts {clkbuf_8 clkbuf_16} 0.32 \
+  "gate stages" $gate_stages {sdlclkp_2 sdlclkp_4} 0.32 \
+  "buffer stages" $buffer_stages {clkbuf_4 clkbuf_8 clkbuf_16} 0.32 \
   leaves $leaf_insts {clkbuf_8 clkbuf_16} 0.16]
 
 # Two passes from the top down, so that the second sees the loads of the sizes that the
