@@ -6,10 +6,12 @@ at RTL freeze afe2b2c, the ``clk_core`` tree by plan with the trunk on the
 default rule, the shift mode that times ``scan_en`` and ``scan_mode``), empty
 build folder, at the Makefile's thread counts. It built the base to GDS and
 its views and ran ``signoff run signoff/rmf.toml --record``, which ended
-SIGNOFF FAIL on three checks, so ``make signoff`` stopped there: the base's
-own scripts after the sign-off, and the clip guard ECO, did not run.
-``make clock-latency`` and ``make picture-final`` were run by hand afterwards
-on the same build.
+SIGNOFF FAIL on three checks. ``make signoff`` runs every item after a
+failing one, so the base's own scripts and the clip guard ECO with its
+sign-off ran too (until 03:42), and the make ended with status 2. An earlier
+version of this record said that they had not run: the make log was read
+only up to the base's sign-off then. ``make clock-latency`` and ``make
+picture-final`` were also run by hand afterwards on the same build.
 
 =============================  ===========  =========================================
 Stage                          Ended        Note
@@ -23,6 +25,11 @@ routed repair (route_eco)      02:02        three rounds, no router violation
 last-fix stage (route_fix)     02:06        completed (run 33 stopped here)
 fill, report, GDS              02:07
 views, sign-off                02:28        SIGNOFF FAIL: clocks, electrical, rebuilt
+base's own scripts             02:32        scan shift, floorplan check, four-state,
+                                            ``DOPPLER_REFS`` 3/6/8 pass; clock latency FAIL
+clip guard ECO                 03:12        452 nets rerouted, 0 violations; proof 0 of
+                                            9,064 pins differ
+its views, sign-off, scripts   03:42        SIGNOFF FAIL: clocks, electrical, rebuilt
 =============================  ===========  =========================================
 
 Sign-off
@@ -73,6 +80,23 @@ Both goals that the limits added for this revision (``cell_area_um2``,
     SRAM clock pins                 2.846  3.109  3.774 (18)
     clk_core at ss_100C_1v60: mean 3.393 ns (at most 4.0), window 1.194 ns (at most 1.0): FAIL
 
+Base's own scripts: the scan shift passes every chain (837 x 7 and 87 flops,
+3,668 cycles at 40 ns, in 232 s of the 1,200 s bound), and the floorplan
+check passes every item, utilization 45.0% of the 1,171,784 um2 left by
+macros and halos (526,983 um2 of cells and taps).
+
+Clip guard revision
+-------------------
+
+``signoff run signoff/rmf_eco.toml --record`` ended ``SIGNOFF FAIL rmf_eco:
+28 passed; failed: clocks, electrical, rebuilt``, the same three checks and
+causes as the base (clock-pin slew 295 ps at tt). ``frozen`` passed its four
+items (ports, pins, pin order, outline): commit ce8c77d's configuration did
+not yet keep the clock tree. ``equiv`` passed, and every goal: 508,807 um2,
+124.6 mW, 142 cells added (goal 150) and 55 moved (goal 400). Setup +0.127 ns
+at ss, hold +0.045 ns at ff. The ECO's scan shift, floorplan check (45.1%)
+and four-state simulation passed.
+
 Diagnosis
 ---------
 
@@ -87,6 +111,4 @@ tree, which the builder still makes, so both trees need a slew target at tt
 when their cells are sized. The fix is for the next run: size the leaves and
 stages against the 150 ps clock-pin slew at tt with a margin for routing,
 split leaf clusters whose load a clkbuf_16 cannot carry within it, and give
-the ``clk_reg`` builder a slew target. The clip guard ECO was not run on this
-base, so its revision, its ``[frozen]`` clock tree and its goals are not yet
-judged.
+the ``clk_reg`` builder a slew target.

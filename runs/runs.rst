@@ -372,7 +372,7 @@ macro pin is an estimate. Cells count the standard cells without taps.
 
    * - 34
      - stream mends and tree by plan: ``make signoff`` from a clean checkout of commit ce8c77d
-     - GDS of the base; SIGNOFF FAIL on clocks (clock-pin slew), electrical (78 clock-net pins) and rebuilt (views)
+     - GDS of both revisions; SIGNOFF FAIL on clocks (clock-pin slew), electrical (78 clock-net pins) and rebuilt (views) on each; clip guard ECO 142 cells added, proof clean
      - +0.280
      - 0
      - +0.044
