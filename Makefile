@@ -465,6 +465,15 @@ signoff: power-sources
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
+# Macros and power grid of the clip guard revision against the base, which sign-off's
+# [frozen] table can't hold alone (flow/eco_frozen.tcl)
+.PHONY: eco-frozen
+eco-frozen:
+	@START=$(BASE_RESULTS)/6_final.odb FINAL=$(ECO_RESULTS)/6_final.odb \
+	  openroad -no_init -exit $(PROJECT_DIR)/flow/eco_frozen.tcl > $(FLOW_DIR)/logs/eco_frozen.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|eco_frozen)" $(FLOW_DIR)/logs/eco_frozen.log; \
+	  grep -q "^eco_frozen: all items passed" $(FLOW_DIR)/logs/eco_frozen.log && [ $$status -eq 0 ]
+
 # The clip guard revision: the ECO on the base's final database, the command with the ECO's
 # own configuration, and the project's scripts on the ECO database
 .PHONY: signoff-eco
@@ -472,6 +481,7 @@ signoff-eco: eco
 	@status=0; \
 	$(MAKE) --no-print-directory views VARIANT=eco || status=1; \
 	cd $(PROJECT_DIR) && signoff run signoff/rmf_eco.toml -j $(THREADS) --out build/signoff-eco --record || status=1; \
+	$(MAKE) --no-print-directory eco-frozen || status=1; \
 	$(MAKE) --no-print-directory scan-shift VARIANT=eco SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan VARIANT=eco FLOORPLAN_DATABASE=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory four-state VARIANT=eco || status=1; \

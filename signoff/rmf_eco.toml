@@ -22,7 +22,7 @@ except = [
   "u_regs.clip_open*", "u_regs.clip_closed*", "u_regs.closed_waiting*", "u_regs.clip_next*",
   "u_regs.next_waiting*", "u_regs.clip$*",
 ]
-reason = "A functional ECO on the routed base: macros, pins, outline, grid and the clock tree stay, and the new cells go into the ECO site and the register file beside it. The clock tree's cells and places are kept, and its sinks too except the new flops of the clip guard (the per-map clip flags and CLIP, the gather's clip event and map-end flops, the line delay's lost-map flag and the output's map-end flop), which the requirements hang on existing clk_core leaves"
+reason = "A functional ECO on the routed base: macros, pins, outline, grid and the clock tree stay, and the new cells go into the ECO site and the register file beside it. The clock tree's cells and places are kept, and its sinks too except the new flops of the clip guard (the per-map clip flags and CLIP, the gather's clip event and map-end flops, the line delay's lost-map flag and the output's map-end flop), which the requirements hang on existing clk_core leaves. This table has no item for the macros or the grid alone (placement holds every start cell, and the ECO moves some), so make eco-frozen compares both with the start database"
 
 [[goal]]
 figure = "cells_added"
