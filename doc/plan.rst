@@ -501,34 +501,48 @@ builder, because each unit has one clock gate over up to a few thousand
 registers spread along the band. Handed such a gate as one sink, the builder
 hangs a deep tree below it, and the insertion delay then differs by the
 gate's place and fan-out. Instead every path from the pin to a register has
-the same five cells:
+the same eight cells:
 
 =========  ==============================================================
 Level      Cells
 =========  ==============================================================
 Root       One ``clkbuf_16`` at the west pin
-Spine      Four drivers at the band's centre, each driving a quarter of a
-           spine along the band's centre line
-Tap        Buffers on the spine, each feeding up to four stages nearby,
-           and one a stage for the edge strips and the pocket
+Repeater   One ``clkbuf_16`` half way to the band's centre
+Centre     One ``clkbuf_16`` at the band's centre
+Half       One ``clkbuf_16`` at the middle of each half of the band
+Spine      Eight ``clkbuf_16``, one at the middle of each eighth of the
+           band, each driving the stretch of spine along the band's
+           centre line in its eighth
+Tap        ``clkbuf_8`` or ``clkbuf_16`` on the spine, each feeding up to
+           four stages nearby, and a ``clkbuf_16`` for each stage in the
+           edge strips
 Stage      A clone of the gate for gated registers (same enable and test
            enable), or for ungated registers and the SRAM clock pins a
            clock buffer sized to a clone's delay
-Leaf       A clock buffer over at most 20 sinks within 150 um
+Leaf       A ``clkbuf_8`` or ``clkbuf_16`` over at most 16 sinks within
+           120 um
 =========  ==============================================================
 
 Sinks are grouped by gate and by zone (south strip, band, north strip,
-north-east pocket), so no leaf spans a macro row, and stages take up to four
-leaf clusters within 300 um. Each level is then sized as a whole, to the
-drive whose delay lies nearest the level's median, so the levels add up to
-the same insertion delay everywhere. The root and spine nets keep the default
-routing rule. A rule of double width and spacing on met3 and met4 routed clean
-at first, but the band's met3 is 80% used, and the incremental routes after
-detailed routing then broke the spine nets. Register
-names and the RTL are unchanged by the cloning. ``make clock-latency`` reports
-the insertion delay by level and fails when the mean at ss is over 4.0 ns or
-the spread over registers and SRAM clock pins is over 1.0 ns. The builder
-builds only ``clk_reg``.
+north-east pocket), so no leaf spans a macro row. A buffer stage takes up to
+four leaf clusters within 300 um and a gate clone up to three within 150 um,
+since a ``sdlclkp_4`` is weaker than a ``clkbuf_16``. No trunk net runs more
+than 650 um, and every branch from the centre has the same length. Each
+level is then sized as a whole, twice from the top, to the drive whose delay
+lies nearest the level's median, and any cell whose edge is still slower
+than its limit takes the next size up. On the placement estimate at ss the
+limit is 0.16 ns at the leaves, 0.32 ns at the stages and taps and 0.40 ns
+on the trunk. Routed, the register clock pins came out up to 25% above that
+estimate and at tt about 0.62 of ss, and stage and tap nets up to twice the
+estimate (a strip tap's net through a channel 2.3 times), so these limits
+keep clock pins under the specification's 150 ps at tt and every tree pin
+under 0.75 ns at ss. The root and spine nets keep the default routing rule.
+A rule of double width and spacing on met3 and met4 routed clean at first,
+but the band's met3 is 80% used, and the incremental routes after detailed
+routing then broke the spine nets. Register names and the RTL are unchanged
+by the cloning. ``make clock-latency`` reports the insertion delay by level
+and fails when the mean at ss is over 4.0 ns or the spread over registers
+and SRAM clock pins is over 1.0 ns. The builder builds only ``clk_reg``.
 
 The macros register address and controls at the rising edge and drive read
 data after the falling edge (0.34 to 0.48 ns after it, an estimate from the
