@@ -9,11 +9,22 @@
  
    // Register map
    localparam logic [15:0] ADDR_ID = 16'h0000;
-@@ -1068,6 +1068,47 @@
-   longint map_span_cycles = 0;
-   longint map_span_cells = 0;
+@@ -215,6 +215,8 @@
+     bit          map_end;
+     bit          pause_delay;
+     bit          free;
++    bit          clip_read;
++    bit          clip;
+   } expect_t;
  
-+  // CLIP is read after each map's last word and after each core reset, in the order they happen
+   expect_t expected[$];
+@@ -225,6 +227,16 @@
+   longint  maps_checked = 0;
+   longint  latency_max = -1;
+ 
++  // CLIP is read after each map's last word that leaves and after each core reset, in the order they
++  // happen. A map shorter than five lines may lose its last word and leaves CLIP unspecified, so no
++  // read follows it.
 +  bit     clip_reads[$];
 +  bit     clip_reader_stop = 1'b0;
 +  bit     clip_reader_done = 1'b0;
@@ -21,6 +32,33 @@
 +  int     clip_writes_done = 0;
 +  longint map_ends_seen = 0;
 +
+   // Pause edges (lr_tvalid low inside a map) counted up to each edge
+   bit      lr_pausing = 1'b0;
+   longint  pause_total = 0;
+@@ -416,6 +428,11 @@
+       words_checked++;
+       if (head.map_end)
+         maps_checked++;
++      if (head.word[33]) begin
++        map_ends_seen++;
++        if (head.clip_read)
++          clip_reads.push_back(head.clip);
++      end
+     end else if (expected.size() > 0
+                  && edge_now - expected[0].cell_edge > due_latency(expected[0], edge_now)) begin
+       fail($sformatf("missing output word %0d, expected %h for the cell of edge %0d",
+@@ -984,6 +1001,7 @@
+             entry.map_end = (c == cells - 1);
+             entry.pause_delay = (pause_cell >= 0);
+             entry.free = 1'b0;
++            entry.clip_read = 1'b0;
+             expected.push_back(entry);
+           end
+         end
+@@ -1145,6 +1163,39 @@
+   longint map_span_cycles = 0;
+   longint map_span_cells = 0;
+ 
 +  task automatic clip_reader();
 +    logic [31:0] data;
 +    bit expected_clip;
@@ -57,21 +95,21 @@
    task automatic replay_case(input string name);
      string folder;
      longint stream_base;
-@@ -1081,6 +1122,8 @@
+@@ -1158,6 +1209,7 @@
      bit dropping;
      int map_cells;
      longint map_first;
-+    bit clip_after[$];
 +    bit reset_previous;
  
      folder = {case_root, "/", name};
      read_hex({folder, "/config.hex"}, case_config, 1'b1);
-@@ -1111,8 +1154,19 @@
+@@ -1188,9 +1240,20 @@
+       entry.cell_edge = stream_base + longint'(case_out[i][59:36]);
        entry.map_end = 1'b0;
        entry.pause_delay = 1'b0;
++      entry.clip_read = case_out[i][33] && !case_out[i][35];
++      entry.clip = case_out[i][34];
        expected.push_back(entry);
-+      if (case_out[i][33])
-+        clip_after.push_back(case_out[i][34]);
      end
      checking = 1'b1;
 +    clip_reads = {};
@@ -86,7 +124,7 @@
  
      sr_index = 0;
      in_map = 1'b0;
-@@ -1134,6 +1188,9 @@
+@@ -1212,6 +1275,9 @@
          lr_tuser = line[17];
          lr_tlast = line[16];
          lr_tdata = line[15:0];
@@ -96,21 +134,7 @@
          if (line[24]) begin
            in_map = 1'b0;
            dropping = 1'b1;
-@@ -1163,6 +1220,13 @@
-         lr_tuser = 1'b0;
-       end
- 
-+      // A map's last word leaves
-+      if (out_tvalid === 1'b1 && out_tuser === 1'b1) begin
-+        map_ends_seen++;
-+        if (clip_after.size() > 0)
-+          clip_reads.push_back(clip_after.pop_front());
-+      end
-+
-       // Short-range DMA
-       if (sr_taken) begin
-         sr_taken = 1'b0;
-@@ -1188,12 +1252,17 @@
+@@ -1266,12 +1332,17 @@
      end
      checking = 1'b0;
      idle_streams();
@@ -128,7 +152,7 @@
    endtask
  
    //--------------------------------------------------------------------------
-@@ -1370,7 +1439,7 @@
+@@ -1448,7 +1519,7 @@
      short_map_lines = 34;
      short_map = new[short_map_lines * 128];
      foreach (short_map[i])
@@ -137,7 +161,7 @@
      write_map_config(14, 17, 'h300, 512);
      map_e = lr_map_serial + 1;
      fork
-@@ -1526,7 +1595,7 @@
+@@ -1604,7 +1675,7 @@
      short_map_lines = 13;
      short_map = new[short_map_lines * 128];
      foreach (short_map[i])

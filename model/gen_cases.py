@@ -850,6 +850,41 @@ def case_eco_core_reset():
     return config, lr, sr
 
 
+def case_eco_short_map_clip():
+    # Five-line maps with flags 0, 0, 1, 1 and so on, each followed by a short map with the other flag,
+    # so a short map's flag that reaches CLIP at either neighbour's last word is seen. The short maps
+    # end 256 to 1,046 cycles after the previous map's last cell, across the end of the line delay's
+    # flush (1,024), the end of the flush (1,043) and the previous map's last word (1,046).
+    noise = Noise(1111)
+    config = [(model.ADDR_SR_LINES, 8)] + gain_writes(8, 0x8800, 0x5800, slope=200)
+    lr = LongRangeStream()
+    sr = ShortRangeStream()
+    preamble(lr, noise)
+    lr.idle(4)
+    plan = [(1, 84), (1, 0), (2, 10), (3, 200), (4, 0), (4, 1), (4, 6), (4, 14), (4, 15), (4, 16),
+            (4, 17), (4, 18), (4, 20), (4, 22)]
+    number = 0
+    time = 0
+    for index, (lines, gap) in enumerate(plan):
+        flag = index // 2 % 2
+        number = (number + 1) % 16
+        positions = [(1, (3 + 17 * index) % 128)] if flag else []
+        time = sr.send_map(number, clip(unclipped_short_map(noise, 8), positions), time)
+        lr.send_map(number, noise.long_range_map(5))
+        lr.idle(gap)
+
+        # Short-range line 1 is a tap of every line of a short map
+        number = (number + 1) % 16
+        positions = [] if flag else [(1, (9 + 13 * index) % 128)]
+        time = sr.send_map(number, clip(unclipped_short_map(noise, 8), positions), time)
+        lr.send_map(number, noise.long_range_map(lines))
+        lr.idle(1100)
+    number = (number + 1) % 16
+    sr.send_map(number, unclipped_short_map(noise, 8), time)
+    lr.send_map(number, noise.long_range_map(5))
+    return config, lr, sr
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "maps_short": case_maps_short,
@@ -889,6 +924,7 @@ ECO_CASE_BUILDERS = {
     "eco_pause": case_eco_pause,
     "eco_core_reset": case_eco_core_reset,
     "eco_flush_window_low": case_flush_window_low,
+    "eco_short_map_clip": case_eco_short_map_clip,
 }
 
 ALL_BUILDERS = {**CASE_BUILDERS, **ECO_CASE_BUILDERS}
@@ -948,10 +984,11 @@ def write_case(name, folder):
         for word in sr_words:
             handle.write(f"{word:016x}\n")
     with open(os.path.join(path, "out.hex"), "w") as handle:
-        # bit 34 of a map's last word: CLIP once that word has left; bit 35: data not specified
+        # bit 34 of a map's last word: CLIP once that word has left; bit 35: data (and for a map's
+        # last word CLIP) not specified
         lines = []
         for edge, user, last, data, _ in words:
-            clip_bit = clip_after.get(edge, 0) if user else 0
+            clip_bit = (clip_after.get(edge) or 0) if user else 0
             free = 1 if edge in instance.unspecified else 0
             lines.append((edge - model.LATENCY) << 36 | free << 35 | clip_bit << 34 | user << 33 | last << 32 | data)
         for line in (runs(lines, 1 << 36) if compact else lines):

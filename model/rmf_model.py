@@ -801,7 +801,9 @@ class Model:
                     user = 1 if lr_map.complete and last and line.line == len(lr_map.lines) - 1 else 0
                     words.append((out_edge, user, last, data, edge))
                     if user:
-                        self.clip_after[out_edge] = 1 if getattr(lr_map, "clipped", False) else 0
+                        # CLIP after a map shorter than five lines is not specified
+                        clipped = 1 if getattr(lr_map, "clipped", False) else 0
+                        self.clip_after[out_edge] = None if short else clipped
         words.sort()
         return words
 
@@ -825,7 +827,8 @@ class Model:
 
     def clip_timeline(self, words):
         """CLIP after the run. A map's last word copies its flag into CLIP and a core reset clears it,
-        and every map end keeps CLIP_READ_MARGIN clear for the read that follows it."""
+        and every map end keeps CLIP_READ_MARGIN clear for the read that follows it. After a map shorter
+        than five lines CLIP is not specified (None), so no read may reach past that map's end."""
         events = [(edge, "map_end") for edge, user, _, _, _ in words if user]
         events += [(start, "reset") for start, _ in self.resets]
         events.sort()
@@ -833,8 +836,11 @@ class Model:
         for index in range(len(events) - 1):
             (edge, kind), (next_edge, _) = events[index], events[index + 1]
             close = next_edge < edge + CLIP_READ_MARGIN
-            if kind == "map_end" and close and values[index] != values[index + 1]:
+            known = values[index] is not None
+            if kind == "map_end" and known and close and values[index] != values[index + 1]:
                 raise CaseError(f"map end at edge {edge} leaves no time to read CLIP before edge {next_edge}")
+        if values and values[-1] is None:
+            raise CaseError("the case ends on a map shorter than five lines, after which CLIP is not specified")
         return values[-1] if values else 0
 
     def check_status_margin(self, edge):

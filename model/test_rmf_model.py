@@ -549,6 +549,35 @@ def test_eco_taps_meets_every_tap_position_alone():
     assert seen == {(k, column) for k in range(4) for column in range(2)}
 
 
+def test_short_map_clip_flags():
+    # Each five-line map's own flag reaches CLIP, whatever the short map in or after its flush held
+    config, lr, sr = gen_cases.ECO_CASE_BUILDERS["eco_short_map_clip"]()
+    instance = model.Model(config, lr.words, sr.words(), gen_cases.block_doppler_refs(), 2)
+    words, status = instance.run()
+    flags = []
+    for lr_map in instance.maps:
+        assert not any(line.late for line in lr_map.lines)
+        seen = False
+        for line in lr_map.lines:
+            tap_line, _ = model.range_position(lr_map.config, line.line)
+            if line.use_short:
+                short = [line.partner["data"][tap] for tap in model.tap_lines(tap_line)]
+                seen |= any(model.clipped(model.cell_samples(lr_map.config, cell, short))
+                            for cell in range(model.CELLS_PER_LINE))
+        assert seen == getattr(lr_map, "clipped", False)
+        flags.append((len(lr_map.lines), seen, lr_map.last_edge))
+    full = [flag for lines, flag, _ in flags if lines == 5]
+    assert full == [False, False, True, True] * 3 + [False, False, False]
+    for (_, before, end_before), (lines, flag, end) in zip(flags, flags[1:]):
+        if lines < 5:
+            assert flag != before
+            assert 256 <= end - end_before <= 1046
+    ends = [word[0] for word in words if word[1]]
+    assert [instance.clip_after[edge] for edge in ends] == \
+        [None if lines < 5 else int(flag) for lines, flag, _ in flags]
+    assert status == model.STATUS_LR_FORMAT
+
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 
