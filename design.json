@@ -59,7 +59,7 @@
       "+test=registers +reg_phase_ns=31.7",
       "+test=resets +reg_period_ns=50.3 +reg_phase_ns=3.1",
       "+test=replay +cases=maps_short,short_map_in_flush,short_maps_in_flush +reg_phase_ns=11.9",
-      "+test=replay +cases=flush_gaps +reg_phase_ns=44.2",
+      "+test=replay +cases=flush_gaps,range_wrap_busy +reg_phase_ns=44.2",
       "+test=replay +cases=flush_window_low,flush_window_high +reg_phase_ns=23.6",
       "+test=replay +cases=straddle,straddle_step1 +reg_phase_ns=17.1",
       "+test=replay +cases=late,late_step2,next_map_fill +reg_phase_ns=38.5",

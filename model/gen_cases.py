@@ -74,13 +74,14 @@ class ShortRangeStream:
     def __init__(self):
         self.beats = []
 
-    def send_map(self, number, lines, earliest, spacing=1, line_gap=0):
-        """Beats of one short-range map, the first offered at `earliest`, then every `spacing` cycles."""
+    def send_map(self, number, lines, earliest, spacing=1, line_gap=0, continued=False):
+        """Beats of one short-range map, the first offered at `earliest`, then every `spacing` cycles.
+        continued: the lines go on from an earlier call, so no beat carries sr_tuser."""
         time = earliest
         for line, cells in enumerate(lines):
             for beat in range(model.SR_BEATS):
                 data = cells[2 * beat] | cells[2 * beat + 1] << 16
-                user = 1 if line == 0 and beat == 0 else 0
+                user = 1 if line == 0 and beat == 0 and not continued else 0
                 last = 1 if beat == model.SR_BEATS - 1 else 0
                 self.beats.append([time, number, user, last, data])
                 time += spacing
@@ -594,7 +595,7 @@ def case_short_maps_in_flush():
     return config, lr, sr
 
 
-def case_range_wrap(short_lines=17):
+def case_range_wrap(short_lines=17, busy=False):
     # Line 1,043 is the first after the range position wraps: p = 38, t = 2, f = 6, taps 1 to 4.
     # Short-range lines 0 to 16 are sent, so lines 1,043 to 1,046 use the term and lines 1,047 to
     # 1,049 are late. Lines up to 1,034 hold one power a line, which keeps the case small.
@@ -619,7 +620,13 @@ def case_range_wrap(short_lines=17):
     # Cell 0 of line 1,043 reads cell 0 of lines 2 and 3 alone (j = 0, w = 0, h = 10240 and 6144)
     short = unclipped_short_map(noise, short_lines)
     short[2][0] = short[3][0] = 29366
-    sr.send_map(1, short, lr.cycle - 2000)
+    start = lr.cycle
+    if busy:
+        sr.send_map(1, short[:17], start - 2000)
+        sr.send_map(1, short[17:18], start + 1042 * 256 + 40, continued=True)
+        sr.send_map(1, short[18:], start + 1044 * 256 + 200, spacing=2, continued=True)
+    else:
+        sr.send_map(1, short, start - 2000)
     lr.send_map(1, powers)
     return config, lr, sr
 
@@ -628,6 +635,13 @@ def case_range_wrap_late():
     # Short-range lines 16 to 20 replace lines 0 to 4 in the ring long before the wrap, so line 1,043
     # finds its taps gone and is late, lines 1,044 to 1,047 use the term and the last two are late
     return case_range_wrap(21)
+
+
+def case_range_wrap_busy():
+    # Short-range line 17 is offered 40 cycles into line 1,042 and would replace tap line 1 of line
+    # 1,043, so the fill must hold it for a line. Lines 18 to 29 come at a beat every two cycles from
+    # 200 cycles into line 1,044, in time for line 1,047 and too late for lines 1,048 and 1,049.
+    return case_range_wrap(30, busy=True)
 
 
 # Clip guard revision
@@ -908,6 +922,7 @@ CASE_BUILDERS = {
     "short_maps_in_flush": case_short_maps_in_flush,
     "range_wrap": case_range_wrap,
     "range_wrap_late": case_range_wrap_late,
+    "range_wrap_busy": case_range_wrap_busy,
 }
 
 # Cases of the clip guard revision. A base case whose words change with the guard runs in that
@@ -930,7 +945,7 @@ ECO_CASE_BUILDERS = {
 ALL_BUILDERS = {**CASE_BUILDERS, **ECO_CASE_BUILDERS}
 
 # Cases written with runs of equal long-range cycles, and of output words on consecutive edges, merged
-COMPACT_CASES = {"range_wrap", "range_wrap_late"}
+COMPACT_CASES = {"range_wrap", "range_wrap_late", "range_wrap_busy"}
 
 
 def case_revision(name):

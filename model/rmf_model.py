@@ -568,8 +568,14 @@ class Model:
                         lost = True
                 late = done > real_edge or lost
             result["decisions"][(lr_map.serial, line.line)] = (inside, late, partner, len(result["maps"]))
+
+            # The taps move back at a range wrap, so the line before it also holds the next line's taps
+            ahead = None
+            position = (config.range_start + line.line * config.range_step) % RANGE_WRAP
+            if position + config.range_step >= RANGE_WRAP:
+                ahead, _ = range_position(config, line.line + 1)
             state["line"] = {"tap": tap_line, "late": late, "inside": inside, "config": config,
-                             "partner": partner}
+                             "partner": partner, "ahead": ahead}
             if late:
                 result["events"].append((real_edge, STATUS_LATE))
 
@@ -626,6 +632,8 @@ class Model:
         line = state["line"]
         if relation == 0 and state["lr_active"]:
             if line is None:
+                return True
+            if line["ahead"] is not None and index >= line["ahead"] - 1:
                 return True
             if line["late"]:
                 return False

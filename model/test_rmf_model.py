@@ -419,6 +419,38 @@ def test_range_wrap_taps():
     assert cell[3] & 0xFFFF == (0x021C * 0x8A6F + 0x8000) >> 16
 
 
+
+def test_range_wrap_holds_next_taps():
+    # Line 1,042 holds the taps of line 1,043 after the wrap, so short-range line 17, offered during
+    # line 1,042, waits for line 1,044 instead of replacing tap line 1
+    config, lr, sr = gen_cases.case_range_wrap_busy()
+    instance = model.Model(config, lr.words, sr.words(), gen_cases.block_doppler_refs())
+    words, status = instance.run()
+    lines = instance.maps[0].lines
+    offered = sr.beats[17 * model.SR_BEATS][0]
+    assert lines[1042].edges[0] < offered < lines[1042].edges[-1]
+    assert [line.use_short for line in lines[1043:]] == [True] * 5 + [False] * 2
+    assert [line.late for line in lines[1043:]] == [False] * 5 + [True] * 2
+    assert status == model.STATUS_LATE | model.STATUS_LR_FORMAT
+    for slow in (False, True):
+        replaced = instance.simulate_fill(slow)["maps"][0]["lost_at"][1]
+        assert lines[1044].edges[0] <= replaced <= lines[1044].edges[0] + model.FILL_PIPELINE + 1
+    cell = [word for word in words if word[4] == lines[1043].edges[0]][0]
+    assert cell[3] & 0xFFFF == 0x1EE9
+
+    # Without a wrap at the next line, a line outside the map protects nothing
+    state = {"number": 1, "lr_active": True, "by_number": {}, "line": None}
+    sr_map = {"number": 1}
+    state["by_number"][1] = sr_map
+    config = instance.maps[0].config
+    state["line"] = {"tap": 8190, "late": False, "inside": False, "config": config, "partner": None,
+                     "ahead": None}
+    assert not instance.protected(state, (sr_map, 1), False, config)
+    state["line"]["ahead"] = 2
+    assert instance.protected(state, (sr_map, 1), False, config)
+    assert not instance.protected(state, (sr_map, 0), True, config)
+
+
 # Clip guard revision
 
 def guard_config():
