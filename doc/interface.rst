@@ -191,8 +191,8 @@ of a CUT ``V`` with threshold ``(V * CFAR_SCALE + 128) >> 8``.
 A map shorter than five lines is a format error. Its words are delivered at
 the constant latency, but their ``out_tdata`` values are not specified, and
 when another map starts within its flush some of its words may be lost. A
-short map that ends within the previous map's flush loses all its words, and
-the previous map's words still leave at the constant latency.
+short map that ends within the previous map's flush may lose all its words,
+and the previous map's words still leave at the constant latency.
 
 Latency
 -------
@@ -297,8 +297,8 @@ Every map taken by the block has its own clip flag, which is set by any of its
 cells that is fused without the term by this rule. Maps of five lines or more
 overlap at most two at a time, because such a map (1,280 cycles or more) is
 longer than the latency, and a shorter map (a format error) can make a third.
-A map that loses its words (a short map that ends within the previous map's
-flush) never sets CLIP. When a map's last word leaves (``out_tvalid`` and ``out_tuser``
+A map that loses its words never sets CLIP (a short map that ends within the
+previous map's flush can lose them). When a map's last word leaves (``out_tvalid`` and ``out_tuser``
 high), its flag is copied into CLIP, which then holds until the next map's
 last word leaves. Software reads CLIP after each map's last word, before the
 next map's last word, and no clear can race an event. A cell held by a pause
@@ -386,7 +386,9 @@ never delayed for short-range data.
 The fill writes a short-range line into the ring only when no long-range line
 of the current or next map can still need the line it replaces. Because the
 next map's RANGE_START is sampled only at its first cell, every line of the
-next short-range map from its line 0 is protected until that map starts. In steady
+next short-range map from its line 0 is protected until that map starts.
+From the first cell of the line before a wrap of the range position, the
+tap lines of the line after the wrap are protected too. In steady
 state this keeps the ring 16 lines ahead of the lowest tap. At the nominal
 DOPPLER_STEP of 0.5, the fill has the tile banks' write port in three cycles
 of four. The specification supports RANGE_STEP up to 2.0 with DOPPLER_STEP up
