@@ -73,9 +73,11 @@ proc repair_round {round {mode repair}} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     dict set places [$inst getName] [$inst getLocation]
   }
+  set crowded [crowded_ties]
+  note "round $round: [dict size $crowded] tie cells closer than a site to a neighbour, free to move"
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $crowded $inst]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

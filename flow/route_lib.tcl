@@ -186,3 +186,33 @@ proc extract_corners {stem} {
   }
   exec sh -c "pids=; [join $commands {; }]; for pid in \$pids; do wait \$pid || exit 1; done"
 }
+
+# Tie cells closer than a site to a neighbour
+# The conb_1 padding (detail_place.tcl) holds only where the legalizer places a cell. A
+# diode that the antenna repair put beside a tie cell broke it, and the routed repair's
+# placement check then stopped (run 35), so such a tie cell is left free to move there.
+proc crowded_ties {} {
+  upvar #0 block block
+  set ties [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" && [$inst getPlacementStatus] eq "PLACED"} {
+      dict lappend ties [[$inst getBBox] yMin] $inst
+    }
+  }
+  set site [[lindex [$block getRows] 0] getSite]
+  set gap [$site getWidth]
+  set crowded [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![dict exists $ties [$box yMin]] || ![$inst isPlaced]} {
+      continue
+    }
+    foreach tie [dict get $ties [$box yMin]] {
+      set tie_box [$tie getBBox]
+      if {$tie ne $inst && [$box xMin] < [$tie_box xMax] + $gap && [$box xMax] > [$tie_box xMin] - $gap} {
+        dict set crowded $tie 1
+      }
+    }
+  }
+  return $crowded
+}
