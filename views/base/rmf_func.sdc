@@ -3,8 +3,8 @@
 # Every port budget counts from the clock pin of the register nearest the mean arrival
 # of its clock. The budgets therefore assume these insertion delays from the clock port,
 # in ns (the mean of the early and late arrivals with OCV):
-#   clk_core at u_resampler.partial_low[5][15]$_DFF_P_/CLK: ss_100C_1v60 5.600, tt_025C_1v80 3.122, ff_n40C_1v95 2.065
-#   clk_reg at u_reg_if.core_wdata[26]$_DFFE_PP_/CLK: ss_100C_1v60 2.332, tt_025C_1v80 1.336, ff_n40C_1v95 0.888
+#   clk_core at u_gather.line_p[9]$_DFFE_PP_/CLK: ss_100C_1v60 4.173, tt_025C_1v80 2.328, ff_n40C_1v95 1.510
+#   clk_reg at u_reg_if.reg_rdata[12]$_DFFE_PN0P_/CLK: ss_100C_1v60 2.670, tt_025C_1v80 1.531, ff_n40C_1v95 1.019
 current_design rmf
 # Timing Constraints
 create_clock -name clk_core -period 12.5000 [get_ports {clk_core}]
@@ -15,42 +15,42 @@ create_clock -name clk_reg -period 50.0000 [get_ports {clk_reg}]
 set_clock_uncertainty -setup 0.4000 clk_reg
 set_clock_uncertainty -hold 0.0500 clk_reg
 set_propagated_clock [get_clocks {clk_reg}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_resampler.partial_low[5][15]$_DFF_P_/CLK}] \
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gather.line_p[9]$_DFFE_PP_/CLK}] \
     [get_ports {lr_tdata[*] lr_tid[*] lr_tlast lr_tuser lr_tvalid scan_en scan_in[0] scan_in[1] \
     scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_mode sr_tdata[*] sr_tid[*] sr_tlast \
     sr_tuser sr_tvalid}]
-set_input_delay 5.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_resampler.partial_low[5][15]$_DFF_P_/CLK}] \
+set_input_delay 5.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gather.line_p[9]$_DFFE_PP_/CLK}] \
     [get_ports {lr_tdata[*] lr_tid[*] lr_tlast lr_tuser lr_tvalid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_reg_if.core_wdata[26]$_DFFE_PP_/CLK}] \
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_reg_if.reg_rdata[12]$_DFFE_PN0P_/CLK}] \
     [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we scan_in[7]}]
-set_input_delay 20.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_reg_if.core_wdata[26]$_DFFE_PP_/CLK}] \
+set_input_delay 20.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_reg_if.reg_rdata[12]$_DFFE_PN0P_/CLK}] \
     [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_resampler.partial_low[5][15]$_DFF_P_/CLK}] \
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_gather.line_p[9]$_DFFE_PP_/CLK}] \
     [get_ports {rst_core_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -add_delay -reference_pin [get_pins {u_reg_if.core_wdata[26]$_DFFE_PP_/CLK}] \
+set_input_delay 0.0000 -clock [get_clocks {clk_reg}] -add_delay -reference_pin [get_pins {u_reg_if.reg_rdata[12]$_DFFE_PN0P_/CLK}] \
     [get_ports {rst_reg_n}]
-set_input_delay 3.1250 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_resampler.partial_low[5][15]$_DFF_P_/CLK}] \
+set_input_delay 3.1250 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gather.line_p[9]$_DFFE_PP_/CLK}] \
     [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] \
     scan_in[6] scan_mode}]
-set_input_delay 12.5000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_reg_if.core_wdata[26]$_DFFE_PP_/CLK}] \
+set_input_delay 12.5000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_reg_if.reg_rdata[12]$_DFFE_PN0P_/CLK}] \
     [get_ports {scan_in[7]}]
-set_input_delay 6.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_resampler.partial_low[5][15]$_DFF_P_/CLK}] \
+set_input_delay 6.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gather.line_p[9]$_DFFE_PP_/CLK}] \
     [get_ports {sr_tdata[*] sr_tid[*] sr_tlast sr_tuser sr_tvalid}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_resampler.partial_low[5][15]$_DFF_P_/CLK}] \
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gather.line_p[9]$_DFFE_PP_/CLK}] \
     [get_ports {out_tdata[*] out_tlast out_tuser out_tvalid scan_out[0] scan_out[1] scan_out[2] \
     scan_out[3] scan_out[4] scan_out[5] scan_out[6] sr_tready}]
-set_output_delay 5.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_resampler.partial_low[5][15]$_DFF_P_/CLK}] \
+set_output_delay 5.6000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gather.line_p[9]$_DFFE_PP_/CLK}] \
     [get_ports {out_tdata[*] out_tlast out_tuser out_tvalid}]
-set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_reg_if.core_wdata[26]$_DFFE_PP_/CLK}] \
+set_output_delay 0.0000 -clock [get_clocks {clk_reg}] -min -add_delay -reference_pin [get_pins {u_reg_if.reg_rdata[12]$_DFFE_PN0P_/CLK}] \
     [get_ports {reg_ack reg_irq reg_rdata[*] scan_out[7]}]
-set_output_delay 20.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_reg_if.core_wdata[26]$_DFFE_PP_/CLK}] \
+set_output_delay 20.0000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_reg_if.reg_rdata[12]$_DFFE_PN0P_/CLK}] \
     [get_ports {reg_ack reg_irq reg_rdata[*]}]
-set_output_delay 3.1250 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_resampler.partial_low[5][15]$_DFF_P_/CLK}] \
+set_output_delay 3.1250 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gather.line_p[9]$_DFFE_PP_/CLK}] \
     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] \
     scan_out[6]}]
-set_output_delay 12.5000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_reg_if.core_wdata[26]$_DFFE_PP_/CLK}] \
+set_output_delay 12.5000 -clock [get_clocks {clk_reg}] -max -add_delay -reference_pin [get_pins {u_reg_if.reg_rdata[12]$_DFFE_PN0P_/CLK}] \
     [get_ports {scan_out[7]}]
-set_output_delay 6.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_resampler.partial_low[5][15]$_DFF_P_/CLK}] \
+set_output_delay 6.2000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gather.line_p[9]$_DFFE_PP_/CLK}] \
     [get_ports {sr_tready}]
 
 # Crossings between clk_core and clk_reg
