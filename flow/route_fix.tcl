@@ -389,8 +389,97 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 extract_corners 5_2_route
 read_corners 5_2_route
 timing_summary "after the fixes"
-report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/route_fix_limits_after.rpt
+set limits_after $::env(REPORTS_DIR)/route_fix_limits_after.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $limits_after
 foreach net $read_nets {
   note "read net [$net getName]: [wire_um $net] um of wire"
+}
+
+# Last sizing round
+# The held nets come back on new paths and the diodes add load, so a net can end over a
+# limit only here (run 35: the buf_2 placement buffer on a port 0 read address of the line
+# delay, 0.798 ns at ss at three gate pins about 300 um away). Such nets get the sizing
+# above once more, on this extraction, and are routed again.
+set last_nets {}
+foreach net [concat [dict get [over_limit $limits_after] slew] [dict get [over_limit $limits_after] capacitance]] {
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock] && $net ni $last_nets} {
+    lappend last_nets $net
+  }
+}
+note "last round: [llength $last_nets] nets over a limit with a cell driver"
+if {[llength $last_nets]} {
+  foreach inst $eco_members {
+    $inst setDoNotTouch 1
+  }
+  set masters [dict create]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  # A diode of the antenna passes can abut a tie cell, which must then be free to move
+  # (crowded_ties, route_lib.tcl)
+  set crowded [crowded_ties]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $crowded $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set ::routed_db $::env(RESULTS_DIR)/5_2_route.odb
+  global_route -start_incremental
+  size_drivers $limits_after last
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {(![dict exists $masters $name] || [dict get $masters $name] ne [$inst getMaster])
+        && [$inst getPlacementStatus] ne "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster]
+        && [dict get $places $name] eq [$inst getLocation]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set touched [$net getName] $net
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  set left [route_touched]
+  note "last round: $changed cells added, resized or moved, [dict size $touched] nets routed again, $left violations left"
+  set diodes [count_diodes]
+  set antenna_nets [antenna_passes route_fix_last]
+  note "last round: [expr {[count_diodes] - $diodes}] diodes added, $antenna_nets antenna nets left"
+  if {![design_is_routed]} {
+    utl::error FLW 979 "nets are left unrouted after the last sizing round"
+  }
+  global_connect
+  foreach inst $eco_members {
+    $inst setDoNotTouch 0
+  }
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  extract_corners 5_2_route
+  read_corners 5_2_route
+  timing_summary "after the last round"
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/route_fix_limits_last.rpt
 }
 close $report
