@@ -4,7 +4,7 @@
 # of its clock. The budgets therefore assume these insertion delays from the clock port,
 # in ns (the mean of the early and late arrivals with OCV):
 #   clk_core at u_gather.line_p[9]$_DFFE_PP_/CLK: ss_100C_1v60 4.173, tt_025C_1v80 2.328, ff_n40C_1v95 1.510
-#   clk_reg at u_reg_if.reg_rdata[12]$_DFFE_PN0P_/CLK: ss_100C_1v60 2.670, tt_025C_1v80 1.531, ff_n40C_1v95 1.019
+#   clk_reg at u_reg_if.reg_rdata[12]$_DFFE_PN0P_/CLK: ss_100C_1v60 2.671, tt_025C_1v80 1.531, ff_n40C_1v95 1.019
 current_design rmf
 # Timing Constraints
 create_clock -name clk_core -period 40.0000 [get_ports {clk_core}]
