@@ -813,8 +813,10 @@ the README, not here.
        (``flow/clock_plan.tcl``). Ungated leaves stay on buffers, so the
        clip guard ECO still finds them.
      - Run 33 (port registers 2.78 to 3.21 ns against a 2.99 ns mean at
-       CTS); ``make clock-latency`` and sign-off's port skew on the final
-       database, not yet run
+       CTS); run 36's sign-off: ``clk_core`` port registers within 0.247
+       ns of the mean at ss; ``make clock-latency``: gated mean 4.398 ns,
+       ungated 4.284 ns, SRAM clock pins 3.965 to 4.379 ns, window 0.877
+       ns
    * - F2
      - Recovery guarded by the starting slack breaks timing: a path at
        +0.35 ns whose buf_4 driving 50 fF becomes a buf_1 goes from 0.39 to
@@ -844,4 +846,5 @@ the README, not here.
        ``cell_area_um2``.
      - moderate
      - The base aims at 529,600 um2 and 129.8 mW.
-     - Goals of ``signoff/rmf_eco.toml``, not yet run on the new layout
+     - Goals of ``signoff/rmf_eco.toml``: run 35's clip guard revision
+       520,320 um2 and 129.7 mW on a base of 518,515 um2 and 129.6 mW

@@ -9,9 +9,8 @@ tested cell per ``clk_core`` cycle on the east edge, and is configured through
 the register port on the south edge. The block uses met1 to met4 and leaves
 met5 to the chip's power mesh. What is seen at the ports and registers is
 specified in *Interface of the range-Doppler map fuser*, and how the block is
-built is in *Plan of the range-Doppler map fuser*. Release 1.0 signs off
-both revisions in one ``make signoff`` from a clean checkout (run 32); see
-the last section.
+built is in *Plan of the range-Doppler map fuser*. Run 36 laid both
+revisions out and signed them off; see the last section.
 
 Revisions
 ---------
@@ -75,17 +74,13 @@ with the kit's OpenRCX rules. The SRAMs have only a typical timing view, which
 the flow uses at every corner, so every path through a macro in the timing
 models is an estimate.
 
-The base's views were built from run 23's final database, and all nine
-committed ones equal run 25's fresh build; the clip guard's come from run
-30's ECO database (``make views VARIANT=eco`` takes the final database of
-``make eco``, which needs the base's final database first). The LEF,
-Liberty, SDC and CSV files of both sets are committed in ``views/base`` and
-``views/eco``, and each revision's sign-off compares them with a fresh
-build. The two abstracts and pin tables are the same; the timing models and
-scan tables differ. The committed ``rmf_shift.sdc`` files still hold
-``scan_en`` and ``scan_mode`` at 1, as the shift constraints did when they
-were written, so they carry no budget for either pin until the views are
-rebuilt.
+Both view sets were built from run 36's final databases (``make views
+VARIANT=eco`` takes the final database of ``make eco``, which needs the
+base's final database first). The LEF, Liberty, SDC and CSV files of both
+sets are committed in ``views/base`` and ``views/eco``, and each revision's
+sign-off compares them with a fresh build. The two abstracts and pin tables
+are the same; the timing models and scan tables differ. The shift SDCs
+carry the 10.0 ns budgets of ``scan_en`` and ``scan_mode``.
 
 Pins
 ----
@@ -209,28 +204,22 @@ treat the two clocks as asynchronous too.
 
 The ``clk_core`` tree is built inside the block and starts at a clock buffer
 beside the clock port. Its mean insertion delay over the registers, which
-every port budget counts from, on the routed layout of run 25 (a clean
-checkout of commit 590632e, the same database as run 23's; sign-off
-parasitics), was:
+every port budget counts from, on run 36's routed base (sign-off parasitics,
+mean of early and late arrivals with the 5% derate), is:
 
 ==============  ============  ============
 Corner          ``clk_core``  ``clk_reg``
 ==============  ============  ============
-ss_100C_1v60    5.60 ns       2.33 ns
-tt_025C_1v80    3.12 ns       1.34 ns
-ff_n40C_1v95    2.07 ns       0.89 ns
+ss_100C_1v60    4.17 ns       2.67 ns
+tt_025C_1v80    2.33 ns       1.53 ns
+ff_n40C_1v95    1.51 ns       1.02 ns
 ==============  ============  ============
 
 The standalone SDCs of the views state the same figures. The clip guard
-revision keeps the tree's buffers and adds its eight flops to existing
-leaves; its sign-off (run 30) puts the mean over the ``clk_core`` port
-registers at 5.615 ns at ss, 3.129 ns at tt and 2.068 ns at ff, within 15
-ps of the base's, with those registers within 0.463 ns of it at ss.
-Run 13 had 4.77 ns at ss. Moving the leaf buffers of registers that sit
-across a macro row to their sinks (from run 14) made some port registers
-early, and their balancing raised the mean again. After each sign-off run,
-``make clock-latency`` reports the insertion delay at ss, tt and ff for the
-base that was just built, and those are the figures the chip must use.
+revision keeps the tree's cells and places and hangs its new flops on
+existing leaves; its sign-off (run 36) puts the mean within 21 ps (4.194 ns against 4.173 ns)
+of the base's at ss. After each sign-off run, ``make clock-latency`` reports
+the insertion delay of the base that was just built.
 
 Because every port budget counts from the clock at the port registers, a chip
 that times the block against its clock port must add the insertion delay. The
@@ -239,37 +228,34 @@ has 5.0 ns of the period. Its launching registers must therefore see
 ``clk_core`` at the same time as the block's port registers at every corner.
 If they see it later, the difference comes off the 5.0 ns, and if they see
 it earlier, it comes off the hold margin, since the minimum input delay is 0.
-Sign-off holds the block's port registers, the scan chain ends among
-them, within 0.5 ns of the mean arrival over all the clock's registers
-(0.449 ns at ss in run 25).
+Sign-off holds the block's 111 functional ``clk_core`` port registers within
+0.5 ns of the mean arrival over all the clock's registers (0.247 ns at ss in
+run 36).
 
-``make clock-latency`` also splits the latency of every ``clk_core`` register
-by segment. On run 25's final database at ss, in ns:
+Every path from the ``clk_core`` pin to a register passes eight cells: the
+root, a repeater, the centre, a half and a spine driver, a tap, a gate clone
+or matched buffer, and a leaf (the plan's Clocks section). ``make
+clock-latency`` splits the late arrival of every ``clk_core`` register by
+segment; on run 36's final database, in ns:
 
-=============================  =======  =======  =======
-Segment                        Minimum  Mean     Maximum
-=============================  =======  =======  =======
-Trunk from the west pin         3.711    4.413    6.228
-Clock gate                      0.000    0.283    0.435
-Buffers below the gate          0.000    1.181    2.653
-Leaf wire                       0.000    0.002    0.020
-Register clock pin              4.694    5.880    7.128
-=============================  =======  =======  =======
+=============================  ======================  ======================  ======================
+Segment                        ss (min, mean, max)     tt (min, mean, max)     ff (min, mean, max)
+=============================  ======================  ======================  ======================
+Trunk from the west pin        3.494, 3.705, 4.540     1.968, 2.093, 2.574     1.273, 1.360, 1.674
+Clock gate                     0.000, 0.388, 0.626     0.000, 0.194, 0.317     0.000, 0.122, 0.198
+Buffers below the gate         0.000, 0.287, 0.455     0.000, 0.156, 0.241     0.000, 0.102, 0.150
+Leaf wire                      0.000, 0.002, 0.011     0.000, 0.001, 0.008     0.000, 0.001, 0.007
+Register clock pin             4.067, 4.382, 4.842     2.278, 2.444, 2.693     1.478, 1.586, 1.742
+=============================  ======================  ======================  ======================
 
-Of the 5,854 ``clk_core`` registers, 5,034 sit behind a clock gate (mean
-5.98 ns) and 820 are ungated (mean 5.26 ns). The 18 SRAM clock pins see
-5.19 to 6.73 ns. At tt the register clock pins see 2.64 to 3.95 ns (mean
-3.28 ns), and at ff 1.76 to 2.59 ns (mean 2.17 ns). No register clock pin
-sees more than 127 ps of slew at tt (run 25).
-
-In run 11 the port drove about 1.3 mm of wire to the tree's root near the
-centre of the block, which took about 1.0 ns with the buf_4 driving cell of
-the SDC. Three levels of clkbuf_16 then reach the clock gates (about 1.9 ns),
-and up to five clkbuf_2 in front of the early gates pad them to the late ones
-(0.9 ns on the resampler's gate). The registers behind the large gates see
-four more levels of buffers. The clkbuf_16 that now sits beside each clock
-port took the port registers' mean arrival down by 0.8 ns on the routed block
-of run 13. The padding and the depth below the large gates remain.
+Of the 5,859 ``clk_core`` registers, 5,032 sit behind a clock gate (mean
+4.398 ns at ss) and 827 are ungated (4.284 ns). The 18 SRAM clock pins see
+3.965 to 4.379 ns at ss. No register clock pin sees more than 114.8 ps of
+slew at tt, and no pin of the tree more than 0.75 ns at ss. The plan asks
+for a mean of 4.0 ns at ss on these late arrivals, and the tree misses it
+by 0.38 ns: the trunk takes about 3.2 ns to the taps, most of it on the
+centre and half drivers' nets of about 1,300 and 1,000 um. The window of
+0.877 ns meets the plan's 1.0 ns.
 
 Resets
 ------
@@ -324,25 +310,23 @@ shift    free         free           both at 25 MHz
 
 Every register is a scan flop. Chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``, and no chain crosses a clock domain. The lengths below are
-those of run 25's final database (the same since run 13). The clip guard
-ECO adds each of its 8 new flops to a ``clk_core`` chain, away from a
-chain's end and next to a flop on its own clock leaf where it can: chains
-0 to 4 each gain one or two (837/838/838/838/838/837/836 and 87 in run
-30), so those chains are longer in that revision, and ``make scan-shift``
-shifted through all eight on run 30's ECO database (3,672 cycles at 40
-ns). ``rmf_scan_chains.csv`` and ``rmf_scan_order.csv`` give each
+those of run 36's base. The clip guard ECO adds each of its 12 new flops to
+a ``clk_core`` chain, away from a chain's end and next to a flop on its own
+clock leaf where it can (838/838/839/839/840/839/838 and 87 in run 36), so those chains are
+longer in that revision, and ``make scan-shift`` shifted through all eight
+on run 36's ECO database. ``rmf_scan_chains.csv`` and ``rmf_scan_order.csv`` give each
 revision's own chains.
 
 =======  ==========  =====
 Chain    Clock       Flops
 =======  ==========  =====
-0        clk_core    836
+0        clk_core    837
 1        clk_core    837
-2        clk_core    836
-3        clk_core    836
-4        clk_core    836
+2        clk_core    837
+3        clk_core    837
+4        clk_core    837
 5        clk_core    837
-6        clk_core    836
+6        clk_core    837
 7        clk_reg     87
 =======  ==========  =====
 
@@ -351,7 +335,7 @@ takes its reset straight from the port and shifting through the synchronizer
 flops never resets it. The tester must therefore hold ``rst_core_n`` and
 ``rst_reg_n`` high while it shifts. While ``scan_en`` is high the clock gates
 are forced on through their test enable, and the chip selects of all nine
-SRAMs are held inactive, so a shift never reads or writes a macro. In run 25
+SRAMs are held inactive, so a shift never reads or writes a macro. In run 36
 ``make scan-shift`` shifted through all eight chains on the final database
 (3,668 cycles at 40 ns).
 
@@ -411,23 +395,23 @@ A coarser mesh gives a larger drop inside the block.
 =================================  =========================  ======
 Figure                             Value                      Run
 =================================  =========================  ======
-Power, sustained workload, tt      133.9 mW (base),           25,
-                                   134.1 mW (clip guard)      30
-Current per rail                   74.4 mA (133.9 mW /        25,
+Power, sustained workload, tt      129.6 mW (base),           36
+                                   129.7 mW (clip guard)
+Current per rail                   72.0 mA (129.6 mW /        36,
                                    1.8 V, derived)            derived
-Static IR drop per rail            0.41% (7.46 mV) against    25, 30
+Static IR drop per rail            0.41% (7.46 mV) against    36
                                    the 2% (36 mV) budget,
                                    both revisions
 =================================  =========================  ======
 
 The block's drop adds to the chip mesh's, so the chip must leave the block
-its share of the 2% budget. Run 25's 7.46 mV holds only for the assumed mesh.
+its share of the 2% budget. Run 36's 7.46 mV holds only for the assumed mesh.
 
 For power and IR drop, the sign-off configuration adds the specification's
-assumption of 6 mW to each of the nine macros. Run 25's power check put
-83.3 mW of its 133.9 mW in the macros, with the 6 mW added to each included.
-The SRAM model's own power on the same workload, read from that check's
-per-instance report, is 3.10 to 3.12 mW for each 1 KB macro (3.07 mW of it
+assumption of 6 mW to each of the nine macros. Run 36's power check put
+83.3 mW of the base's 129.6 mW in the macros, with the 6 mW added to each
+included. The SRAM model's own power on the same workload, read from run
+25's per-instance report, is 3.10 to 3.12 mW for each 1 KB macro (3.07 mW of it
 internal, 0.02 to 0.04 mW switching, 0.01 mW leakage) and 4.44 mW for the
 2 KB gain table: 29.3 mW for the nine, against the 54 mW that the 6 mW
 assumption gives. The model's internal power is the same for every 1 KB
@@ -438,14 +422,13 @@ off with.
 Open items
 ----------
 
-Both revisions reached SIGNOFF PASS in run 32 (release 1.0), one ``make
-signoff`` from a clean checkout in one go, which repeated the base of run
-25 and the clip guard revision of run 30 byte for byte. In that run the
-scan shift simulation of the clip guard revision overran its 300 s
-time-out (225 s in run 30; 310 s when run alone afterwards, passing every
-chain), a miss of the project's own script on a slower machine. The floorplan
-check's utilization item fails on both (48.1% and 48.2% against 46 +- 2%).
-``signoff/pending`` lists every sign-off check that is not met (none) and the
-floorplan check's miss, with its figure and cause, and the README gives the latest results and open items.
+Both revisions reached SIGNOFF PASS in run 36, on the layouts that these
+notes describe, with every goal met (clip guard: 139 cells added, 59
+moved). The plan's 4.0 ns mean insertion delay at ss is missed (4.382 ns
+as ``make clock-latency`` reads it), so the chip must allow for the
+figures in the clocks section. ``signoff/pending`` lists that miss and the
+one check that sign-off has no item for (the macros and power grid of the
+clip guard revision, held by ``make eco-frozen``), and the README gives
+the latest results and open items.
 Every figure that crosses an SRAM pin rests on the typical-only SRAM model
 and is an estimate.

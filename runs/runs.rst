@@ -381,6 +381,28 @@ macro pin is an estimate. Cells count the standard cells without taps.
      - 64,969
      - 506,936 um2
 
+   * - 35
+     - slew-aware tree (commit 674e633, resumed at 43c5e75 after DPL-0033 in the routed repair)
+     - GDS of both revisions; base SIGNOFF FAIL on electrical (4 pins of one net at 0.798 ns) and on a stale pending row and the views; clip guard fails only on the views and stale rows, frozen with the clock tree passes, 138 cells added, 59 moved; clock latency 4.382 ns mean (FAIL)
+     - +0.291
+     - 0
+     - +0.053
+     - none
+     - 0 router violations, DRC clean
+     - 64,921
+     - 518,515 um2
+
+   * - 36
+     - run 35's build resumed at the last-fix stage (commit 30afe8e: one more sizing round)
+     - GDS of both revisions; the last sizing round resized one buffer; base SIGNOFF PASS (30 checks), clip guard SIGNOFF PASS (31 checks: 139 cells added, 59 moved, frozen with the clock tree); clock latency 4.382 ns mean (FAIL, plan target)
+     - +0.291
+     - 0
+     - +0.053
+     - none
+     - 0 router violations, DRC clean
+     - 64,921
+     - 518,517 um2
+
 Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``03_placed.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
 ``06_global_route.rst``, ``07_detailed_route.rst``, ``08_global_route.rst``,
@@ -391,5 +413,5 @@ Records: ``01_first_placement.rst``, ``02_global_place_time.rst``,
 ``19_signoff.rst``, ``20_signoff.rst``, ``21_signoff.rst`` and
 ``23_signoff.rst`` (runs 22 and 23), ``24_eco.rst``,
 ``25_signoff.rst``, ``27_eco.rst`` (runs 26 to 28), ``30_eco.rst`` (runs
-29 and 30), ``31_resumed.rst``, ``32_release.rst``, ``33_clock_tree_trial.rst`` and
-``34_base_relayout.rst``.
+29 and 30), ``31_resumed.rst``, ``32_release.rst``, ``33_clock_tree_trial.rst``,
+``34_base_relayout.rst``, ``35_relayout.rst`` and ``36_signoff.rst``.
